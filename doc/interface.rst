@@ -1,9 +1,10 @@
 Rowlock-ATU interface
 =====================
 
-This document gives everything that can be seen at the ports and registers of ``atu_top`` and of its
-slice ``atu_slice``: signals, formats, registers, outcomes and ordering. A testbench can be written from it
-alone. Internal structure is in the plan (:doc:`plan`).
+Rowlock-ATU (``atu_top``) translates the buffer addresses of the reduction engine in four request lanes,
+one for each of its slices (``atu_slice``), and it also carries a neighbor's bus and a register-ring node.
+Everything that can be seen at the ports and registers of both levels is specified here, fully enough to
+write a testbench from it alone. The internal design is in :doc:`plan`.
 
 Clocks and resets
 -----------------
@@ -147,7 +148,7 @@ the translated side: the reduction ALU takes ``tr_data`` in every cycle in which
      - meaning
    * - [95:92]
      - opcode
-     - operation; bits [3:2] give its class (below)
+     - operation, whose bits [3:2] give its class (below)
    * - [91:82]
      - flow
      - flow ID, which orders requests within a slice
@@ -162,7 +163,7 @@ the translated side: the reduction ALU takes ``tr_data`` in every cycle in which
      - must equal the entry's tag
    * - [47:0]
      - vaddr
-     - virtual address; VPN is vaddr[47:12], the page offset vaddr[11:0]
+     - virtual address, with VPN vaddr[47:12] and page offset vaddr[11:0]
 
 .. list-table:: Translated request (80 bits)
    :header-rows: 1
@@ -318,20 +319,20 @@ registers ``ring_in`` and drives ``ring_out`` one cycle later.
      - meaning
    * - [63:60]
      - hops
-     - requests: nodes still to pass; this node takes a request whose hops are 0 and passes others with
-       hops reduced by one. Responses pass unchanged.
+     - in a request, the number of nodes still to pass. This node takes a request whose hops are 0 and
+       passes others with hops reduced by one. Responses pass unchanged.
    * - [59:58]
      - kind
      - 0 read request, 1 write request, 2 response, 3 reserved (passed unchanged)
    * - [57:56]
      - status
-     - responses: 0 OK, 1 BUSY, 2 ERROR, 3 RESET; 0 in requests
+     - 0 OK, 1 BUSY, 2 ERROR, 3 RESET in a response, and 0 in a request
    * - [55:48]
      - tag
      - chosen by the sender, copied into the response
    * - [47:32]
      - address
-     - 32-bit register address
+     - register address, counting 32-bit registers
    * - [31:0]
      - data
      - write data, or read data in a response; 0 in a write's response

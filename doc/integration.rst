@@ -1,0 +1,258 @@
+Rowlock-ATU integration notes
+=============================
+
+Rowlock-ATU is a hard block, ``atu_top``, that translates the buffer addresses of one 36-port half of
+the reduction engine. It takes a 96-bit request per cycle on each of four lanes from the west, sends each
+lane's 80-bit translation to its reduction ALU on the east, carries a neighbor's 576-bit bus from north
+to south in exactly two cycles, and sits on the register ring on its south edge. These notes give what
+the chip needs to place it, time it, clock it and drive it. The signals, formats and registers are
+specified in :doc:`interface`, and the internal design in :doc:`plan`.
+
+Block outline and pins
+----------------------
+
+The outline is planned at about 220 by 330 um (1.5:1), and it is fixed at RTL freeze from the first
+routed slice. The block routes signals on M1 to M7. M8 and M9 carry its power mesh, which expects a bump
+site for each rail on a 50 um pitch. The pins by edge are listed in :doc:`plan`, section Floorplan.
+Requests enter on the west, translations leave on the east with ``core_clk`` at mid-height, the
+neighbor's bus enters over the east part of the north edge and leaves straight below on the south edge,
+and the ring, ring clock, resets and scan use the south edge.
+
+Lane i is slice ``u_slice<i>``, counted from the north, and uses ``rq_data[96i+95:96i]`` and
+``tr_data[80i+79:80i]``.
+
+Port timing
+-----------
+
+Every budget below counts from the mean clock arrival at the block's port registers, not from the
+``core_clk`` pin. The block's insertion delay therefore does not come out of any budget. The chip must
+instead deliver the clock to the flip-flops that talk to the block at the time the block's own port
+registers see it, which is the insertion delay given in the next section. Inputs are driven by a
+BUFx4_ASAP7_75t_R and outputs see 10 fF in every budget. The share inside the block is the period less
+the share outside and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block
+     - inside the block
+   * - ``rq_valid``, ``rq_data`` in
+     - core_clk, 943 ps
+     - 380 ps
+     - 533 ps
+   * - ``rq_ready`` out
+     - core_clk
+     - 380 ps
+     - 533 ps
+   * - ``tr_valid``, ``tr_data`` out
+     - core_clk
+     - 470 ps
+     - 443 ps
+   * - ``nb_in_valid``, ``nb_in_data`` in
+     - core_clk
+     - 425 ps
+     - 488 ps
+   * - ``nb_out_valid``, ``nb_out_data`` out
+     - core_clk
+     - 425 ps
+     - 488 ps
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - ring_clk, 5.0 ns
+     - 2.0 ns
+     - 2.97 ns
+   * - every port in scan shift
+     - both clocks, 10 ns
+     - 4.0 ns (40%)
+     - 5.97 ns
+   * - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous
+     -
+     - synchronized inside
+
+``rq_ready`` is registered and never depends on ``rq_valid`` in the same cycle, so the sender may use it
+to launch the next request without a combinational path back into the block. ``tr_`` has no ready, and
+the ALU must take a translation in every cycle in which ``tr_valid`` is high.
+
+Clock insertion delay
+---------------------
+
+The insertion delay runs from the ``core_clk`` pin to every ``core_clk`` register of the top and the
+four slices. The budget is 595 ps at SS as the tree gives it, with no OCV or aging derate. For balancing
+the chip's own tree in its derated analysis, the same budget with the block's derates applied is 660 ps
+late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register is at most 100 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - measured
+   * - insertion delay, SS, no derate
+     - 595 ps
+     - not yet measured
+   * - insertion delay, SS, late derate 1.11
+     - 660 ps
+     - not yet measured
+   * - insertion delay, SS, early clock derate 0.89
+     - 530 ps
+     - not yet measured
+   * - insertion delay, FF, no derate
+     -
+     - not yet measured
+   * - skew, every ``core_clk`` register
+     - 100 ps
+     - not yet measured
+
+``ring_clk`` is asynchronous to ``core_clk``, and its ports have 2.0 ns of a 5.0 ns cycle outside the
+block, so its insertion delay needs no balancing at the chip.
+
+Register ring
+-------------
+
+The block is one node of the register ring. A flit that the node does not take leaves on ``ring_out``
+one ring cycle after it arrived, and the node takes a request whose hops field is 0. A sender sets hops
+to the number of nodes between it and the block. The node holds one access at a time and answers a second
+access with BUSY, so software should wait for each response before it sends the next access to this
+node. A response carries the request's tag and address, and software matches it by the tag.
+
+The examples below write the fields in order from bit 63 (hops, kind, status, tag, address, data) and
+then give the whole flit.
+
+.. list-table:: Writing key entry 5 of slice 2
+   :header-rows: 1
+
+   * - flit
+     - hops, kind, status, tag, address, data
+     - 64 bits
+   * - request
+     - 0, write, 0, 0x11, 0x6005, 0x0D5E7123
+     - ``0x0411_6005_0D5E_7123``
+   * - response
+     - 0, response, OK, 0x11, 0x6005, 0
+     - ``0x0811_6005_0000_0000``
+
+The key entry 0x0D5E7123 is valid, with tag 0xABC, permissions 7 (read, write and reduce) and handle
+base 0x123, so it admits key tag 0xABC with handles 0x1230 to 0x123F. The response comes back only when
+every request that slice 2 accepted before the write has left it.
+
+.. list-table:: Reading the walk counter of slice 1, three nodes downstream
+   :header-rows: 1
+
+   * - flit
+     - hops, kind, status, tag, address, data
+     - 64 bits
+   * - request
+     - 2, read, 0, 0x2A, 0x5102, 0
+     - ``0x202A_5102_0000_0000``
+   * - response
+     - 0, response, OK, 0x2A, 0x5102, 0x153
+     - ``0x082A_5102_0000_0153``
+
+An access sent while another is held gets BUSY in its own slot (for example
+``0x0926_5100_0000_0000`` for tag 0x26), and one to an address outside the map, such as 0x3000, gets
+ERROR (``0x0A30_3000_0000_0000`` for tag 0x30). A write that is answered BUSY has not taken effect and
+may be sent again.
+
+Changing a mapping
+------------------
+
+A translation is cached in each slice that used it, and the cached copy does not follow a table write.
+To change a mapping, software writes the tables first and then invalidates every slice:
+
+1. Write the directory entry, low half then high half. The entry takes effect with the high half.
+2. Write the leaf entry as a full (64,57) codeword, low half then high half.
+3. Write the invalidate register of slices 0, 1, 2 and 3, one at a time.
+
+A request accepted by a slice after that slice's invalidation was answered uses the new mapping. Before
+then a request may use either mapping.
+
+As an example we map virtual page 0x1_2345_6789 (virtual addresses 0x1234_5678_9000 to
+0x1234_5678_9FFF) to frame (PPN) 0x00ABCDE with read and write permission and attribute 1. The directory entry
+is number 0xE2 (VPN bits [9:2]). It holds VPN bits [35:10] (0x48D159) and we point it at leaf row 5, so
+the page's leaf entry is 4 x 5 + 1 = 21 (the VPN's bits [1:0] are 1). The leaf data is 0x1_6015_79BD and
+its codeword is 0xEC00_0001_6015_79BD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - address
+     - data
+     - request flit
+   * - directory 0xE2, low half
+     - 0x01C4
+     - 0x5000_0000
+     - ``0x0421_01C4_5000_0000``
+   * - directory 0xE2, high half
+     - 0x01C5
+     - 0x891A_2B20
+     - ``0x0422_01C5_891A_2B20``
+   * - leaf 21, low half
+     - 0x102A
+     - 0x6015_79BD
+     - ``0x0423_102A_6015_79BD``
+   * - leaf 21, high half
+     - 0x102B
+     - 0xEC00_0001
+     - ``0x0424_102B_EC00_0001``
+   * - invalidate slice 0
+     - 0x4100
+     - 0
+     - ``0x0425_4100_0000_0000``
+   * - invalidate slices 1 to 3
+     - 0x5100, 0x6100, 0x7100
+     - 0
+     - as above, one at a time
+
+After these steps a request in lane 2 with key index 5, key tag 0xABC, handle 0x1234, a reduce opcode
+class and vaddr 0x1234_5678_9ABC leaves with status PERM_FAULT, because the page grants only read and
+write. The same request with a write opcode class leaves with status OK, permissions 3, attributes 1 and
+paddr 0x00_ABCD_EABC.
+
+A leaf entry written with one flipped bit still translates, and the corrected-error counter (0x2000)
+counts each walk that corrects it. With two flipped bits, a request to the page that walks leaves with
+ECC_ERROR, and the uncorrectable-error counter (0x2001) counts the walk.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each must be held low for at least 40 ns with
+both clocks running. At power-up the chip should start both clocks, hold both resets for at least 40 ns
+and release them in either order. The sequence is then:
+
+1. ``rq_ready`` rises within 8 core cycles of the core reset's release at the block's synchronizer,
+   which is 3 to 4 core cycles after the pin. A request launched in the first cycle with ``rq_ready``
+   high is accepted.
+2. Until the core side is out of reset and idle, the ring node answers RESET. Software can poll a
+   counter register until it reads OK.
+3. Software writes the key tables, the directory and the leaf table, and only then sends traffic. Until
+   the key entries are written, every request leaves with KEY_FAULT.
+
+A core reset alone, later on, loses every request in flight or parked in the block, and the request
+sources must recover them. The neighbor bus and the ring keep running. SRAM contents survive the reset,
+but the valid flip-flops of every key entry and directory entry are cleared, so software must write each
+key entry and directory entry in use again. Leaf entries carry their own valid bit and need no rewrite.
+A ring access that was in the block when the core reset started is answered RESET, and a write answered
+RESET may or may not have taken effect, so software should read it back.
+
+A ring reset alone clears the ring side of the node. Flits arriving during it are dropped, and an access
+that the core side was performing completes without an answer. Software should treat a missing answer
+as a timeout and read back the register before it repeats a write.
+
+Scan
+----
+
+In scan shift ``scan_en`` is 1 and the tester drives both clocks at 100 MHz. Chains 0 to 7 are in
+``core_clk`` and chain 8 in ``ring_clk``, and every port has 40% of the 10 ns period outside the block.
+Because the scan flip-flops have only an inverted output, a chain may invert its data, and the flow
+writes each chain's length and inversion for the pattern generator. Clock gates pass the clock while
+``scan_en`` is 1. In functional mode ``scan_en`` must be held at 0.
+
+Hand-off views
+--------------
+
+For ``atu_slice`` and ``atu_top`` the build produces GDS, LEF, the netlist, Liberty at the derated SS
+corner, SPEF, SDC by mode, the grade script and the clock layer report. The Liberty model of the top
+includes the long-life derates, so the chip's timing of the ports uses it as it stands.

@@ -28,7 +28,8 @@ The two resets are independent:
    * - core reset
      - Every request in flight and parked, the page slots, the cache's valid bits, the key table's and the
        directory's valid bits, the walker, the counters and the core side of the ring node. ``rq_ready``
-       is low and ``tr_valid`` is low from the third cycle after assertion until the slice has left reset.
+       is low and ``tr_valid`` is low from the sixth core cycle after the pin falls (synchronizer, the
+       slice's reset register and the registered ready) until the slice has left reset.
        No request that was accepted before or during the reset leaves.
      - The neighbor bus and the ring side of the ring node. A ring access to this node is answered with
        status RESET while the core is in reset, and an access that was crossing when the core reset
@@ -339,23 +340,25 @@ registers ``ring_in`` and drives ``ring_out`` one cycle later.
 
 A request that this node takes leaves an empty slot (``ring_out_valid`` low) unless its answer is
 immediate. The node holds one access at a time, from the cycle it takes it until its response has left on
-``ring_out``. It answers at once, in the slot of the request and with its hops, tag, address and kind
-replaced by the response's, in these cases:
+``ring_out``. It answers at once, in the slot of the request, in these cases, checked in this order:
 
 - BUSY when it already holds an access,
 - RESET when the core is in reset or the core side's handshake has not returned to idle after a core reset,
 - ERROR when the address is not in the map below.
 
 Otherwise the access crosses to the core domain, is performed, and its response is sent in the first empty
-slot after it returns. A response carries status OK, the request's tag and address, and for a read the
-data. An access that the core rejects (a write to a read-only register) is answered with ERROR.
+slot after it returns. A response has hops 0, kind 2, the request's tag and address, and for a read
+with status OK the data; its data is 0 otherwise. An access that the core rejects (a write to a read-only register) is answered with ERROR.
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses count 32-bit registers. 64-bit table entries take two addresses, low half first. Writing a low
 half stores it in a staging register, and writing the high half writes the whole entry from the staging
-register and the new high half. Reads return the addressed half directly.
+register and the new high half. The staging register is shared by the directory and the leaf table.
+Reads return the addressed half directly, except that the valid bit of a directory entry (bit 63) or a
+key entry (bit 27) reads as the AND of the stored bit and its valid flip-flop, so an entry written before
+a core reset reads as invalid.
 
 .. list-table::
    :header-rows: 1

@@ -216,8 +216,9 @@ the translated side: the reduction ALU takes ``tr_data`` in every cycle in which
      - ECC_ERROR
      - the leaf entry had an uncorrectable (double-bit) error
 
-Codes 5 to 7 are never sent. The checks are made in the order of the table: a request whose key fails
-leaves with KEY_FAULT and never causes a walk.
+Codes 5 to 7 are never sent. The key is checked first, then the walk's result, then the permissions. A
+request whose key fails leaves with KEY_FAULT and never causes a walk, and a PAGE_FAULT or ECC_ERROR wins
+over a missing permission.
 
 Permissions are three bits: [0] read, [1] write, [2] reduce. The opcode class (opcode[3:2]) needs read
 (class 0), write (class 1), reduce (class 2) or all three (class 3).

@@ -5,7 +5,7 @@
 // operations (cache writes, key-table accesses, invalidation and slotless relookups) use S1 to S3 in
 // cycles without a new request.
 module atu_slice #(
-  parameter int PAGES = 16
+  parameter int PAGES = 8
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

@@ -1,0 +1,97 @@
+# atu_slice, the translation slice hardened once and placed four times
+include = "signoff/atu_slice.limits.toml"
+design = "designs/atu_slice.json"
+patience = 2
+
+[files]
+synth = "build/atu_slice/1_synth.v"
+odb = "build/atu_slice/6_final.odb"
+gds = "build/atu_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atu_slice_shift.sdc"]
+
+# port budgets, derived from the top's in the functional SDC
+[[timing.port]]
+name = "rq_*"
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "tr_*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "wk_*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "fl_*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.150]
+
+# scan ports are quiet in the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# SRAM macros, with our own simulation models
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/lib/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/lib/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/lib/fakeregfile_32x46.sv"]
+
+# top SRAMs, in the bench files only
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/lib/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/lib/fakeram7_256x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after placement"

@@ -1,0 +1,230 @@
+# Stitch the scan chains by location
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Bus bits are named scan_in[0] or, from a netlist with split ports, scan_in\[0\].
+proc find_port {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set bterm [$block findBTerm $candidate]
+    if {$bterm ne "NULL"} {
+      return $bterm
+    }
+  }
+  utl::error FLW 120 "No port $name."
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [find_port $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[[$iterm getMTerm] getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc move_input {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Remove a net that drives nothing any more, and the cells left driving only it, back to the ports
+proc drop_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        return
+      }
+      lappend inputs [$iterm getNet]
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      drop_dangling $input
+    }
+  }
+}
+
+# A scan output port is tied low or fed straight from scan_in until here. Hang it on the chain's last
+# net instead.
+proc drive_port {name net} {
+  set bterm [find_port $name]
+  set old [$bterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
+    $bterm disconnect
+  }
+  $bterm connect $net
+  if {$old ne "NULL"} {
+    drop_dangling $old
+  }
+}
+
+proc block_pin {inst name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set iterm [$inst findITerm $candidate]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  utl::error FLW 125 "No pin $name on [$inst getName]."
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Columns of equal count, each walked in bands from one end to the other, alternating across.
+proc order_chains {flops count direction band} {
+  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+  set total [llength $by_x]
+  set chains {}
+  for {set c 0} {$c < $count} {incr c} {
+    set column [lrange $by_x [expr {$c * $total / $count}] [expr {($c + 1) * $total / $count - 1}]]
+    set rows {}
+    foreach entry $column {
+      lassign $entry inst x y
+      set key [expr {$direction eq "south" ? -($y / $band) : $y / $band}]
+      dict lappend rows $key $entry
+    }
+    set order {}
+    set flip 0
+    foreach key [lsort -integer [dict keys $rows]] {
+      set row [lsort -integer -index 1 [dict get $rows $key]]
+      if {$flip} {
+        set row [lreverse $row]
+      }
+      set flip [expr {!$flip}]
+      lappend order {*}[lmap entry $row {lindex $entry 0}]
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+proc is_first_sync_stage {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $::sync_first_stage {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# scan flops by clock domain
+set scan_flops [dict create]
+set domain_of [dict create]
+foreach {clock count} $scan_chains {
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+      if {[dict exists $domain_of [$inst getName]]} {
+        utl::error FLW 121 "[$inst getName] is clocked by both [dict get $domain_of [$inst getName]] and $clock."
+      }
+      dict set domain_of [$inst getName] $clock
+      lappend flops $inst
+    }
+  }
+  dict set scan_flops $clock $flops
+}
+foreach inst [insts_of SDFH*] {
+  if {![dict exists $domain_of [$inst getName]]} {
+    utl::error FLW 122 "Scan flop [$inst getName] is in no listed clock domain."
+  }
+}
+
+# order and connect
+set scan_enable [port_net scan_en]
+set chain_file [open $build_dir/scan_chains.tsv w]
+puts $chain_file "# Scan in first, names as in the netlist. Every flop passes its scan input on inverted (QN),"
+puts $chain_file "# and a block element is that block's own chain of the same number."
+puts $chain_file "# chain\tposition\telement\tkind"
+set chain 0
+foreach {clock count} $scan_chains {
+  foreach order [order_chains [dict get $scan_flops $clock] $count $scan_direction [expr {round(4.32 * $dbu)}]] {
+    if {[llength $order] > 1 && [is_first_sync_stage [lindex $order end]]} {
+      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+    set net [port_net "scan_in\[$chain\]"]
+    set position 0
+    foreach inst $order {
+      move_input [$inst findITerm SI] $net
+      move_input [$inst findITerm SE] $scan_enable
+      set net [output_net [$inst findITerm QN]]
+      puts $chain_file "$chain\t$position\t[string map {\\ {}} [$inst getName]]\tflop"
+      incr position
+    }
+    if {$clock eq "core_clk"} {
+      foreach name $scan_blocks {
+        set inst [$block findInst $name]
+        move_input [block_pin $inst "scan_in\[$chain\]"] $net
+        move_input [block_pin $inst scan_en] $scan_enable
+        set net [output_net [block_pin $inst "scan_out\[$chain\]"]]
+        puts $chain_file "$chain\t$position\t$name\tblock"
+        incr position
+      }
+    }
+    drive_port "scan_out\[$chain\]" $net
+    utl::info FLW 123 "Chain $chain ($clock): $position elements."
+    incr chain
+  }
+}
+close $chain_file
+
+# Clock gates must pass the clock in shift, so every ICG's SE is on scan_en, buffered or not.
+proc from_port {net port} {
+  while {$net ne "NULL"} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+      return 1
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+foreach inst [insts_of ICG*] {
+  set se [$inst findITerm SE]
+  if {![from_port [$se getNet] scan_en]} {
+    utl::warn FLW 124 "[$inst getName] SE moved to scan_en."
+    move_input $se $scan_enable
+  }
+}

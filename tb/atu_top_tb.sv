@@ -1,0 +1,2521 @@
+// Self-checking testbench of atu_top, one test a run (+test=NAME)
+module atu_top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // outcome codes
+  localparam logic [2:0] OK = 3'd0;
+  localparam logic [2:0] KEY_FAULT = 3'd1;
+  localparam logic [2:0] PERM_FAULT = 3'd2;
+  localparam logic [2:0] PAGE_FAULT = 3'd3;
+  localparam logic [2:0] ECC_ERROR = 3'd4;
+
+  // ring flit kinds and response statuses
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_RESPONSE = 2'd2;
+  localparam logic [1:0] KIND_RESERVED = 2'd3;
+  localparam logic [1:0] RING_OK = 2'd0;
+  localparam logic [1:0] RING_BUSY = 2'd1;
+  localparam logic [1:0] RING_ERROR = 2'd2;
+  localparam logic [1:0] RING_RESET = 2'd3;
+
+  // register map
+  localparam logic [15:0] LEAF_BASE = 16'h1000;
+  localparam logic [15:0] CORRECTED_ERRORS = 16'h2000;
+  localparam logic [15:0] UNCORRECTABLE_ERRORS = 16'h2001;
+  localparam int INVALIDATE = 'h100;
+  localparam int HITS = 'h101;
+  localparam int WALKS = 'h102;
+  localparam int REPLAYS = 'h103;
+  localparam int FAULTS = 'h104;
+  localparam int OCCUPANCY = 'h105;
+
+  // key choices of a generated request
+  localparam int KEY_GOOD = 0;
+  localparam int KEY_READ_ONLY = 1;
+  localparam int KEY_BAD_TAG = 2;
+  localparam int KEY_BAD_BASE = 3;
+  localparam int KEY_INVALID = 4;
+
+  // queue size, and the stages that hold a request outside the queue (S4 and the replay read)
+  localparam int QUEUE_ENTRIES = 32;
+  localparam int OUTSTANDING_LIMIT = QUEUE_ENTRIES + 2;
+  localparam int READY_FLOOR = 24;
+  localparam int RESET_NS = 40;
+
+  // ---------------------------------------------------------------------------------------------
+  // DUT
+
+  logic         core_clk;
+  logic         ring_clk;
+  logic         core_rst_n;
+  logic         ring_rst_n;
+  logic [3:0]   rq_valid;
+  logic [383:0] rq_data;
+  logic [3:0]   rq_ready;
+  logic [3:0]   tr_valid;
+  logic [319:0] tr_data;
+  logic         nb_in_valid;
+  logic [575:0] nb_in_data;
+  logic         nb_out_valid;
+  logic [575:0] nb_out_data;
+  logic         ring_in_valid;
+  logic [63:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [63:0]  ring_out_data;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+  int           neighbor_errors;
+  int           neighbor_transfers;
+
+  atu_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .rq_valid      (rq_valid),
+    .rq_data       (rq_data),
+    .rq_ready      (rq_ready),
+    .tr_valid      (tr_valid),
+    .tr_data       (tr_data),
+    .nb_in_valid   (nb_in_valid),
+    .nb_in_data    (nb_in_data),
+    .nb_out_valid  (nb_out_valid),
+    .nb_out_data   (nb_out_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  atu_neighbor_agent u_neighbor (
+    .clk      (core_clk),
+    .in_valid (nb_in_valid),
+    .in_data  (nb_in_data),
+    .out_valid(nb_out_valid),
+    .out_data (nb_out_data),
+    .errors   (neighbor_errors),
+    .transfers(neighbor_transfers)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // Run control and error reporting
+
+  string   test_name;
+  int      seed;
+  real     period_ns;
+  int      error_count;
+  longint  edge_count;
+  longint  ring_edge_count;
+  realtime watchdog_ns;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("ERROR %0.3f ns edge %0d: %s", $realtime, edge_count, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %0.3f ns edge %0d: %s", $realtime, edge_count, message);
+  endfunction
+
+  task automatic finish_run();
+    if (neighbor_errors != 0) begin
+      fail($sformatf("neighbor bus: %0d mismatches in %0d transfers", neighbor_errors, neighbor_transfers));
+    end
+    $display("neighbor bus: %0d transfers passed", neighbor_transfers);
+    if (access_count > 0) begin
+      $display("ring: %0d accesses answered OK, %0.1f ring cycles on average, %0d at most", access_count,
+               real'(access_cycles_total) / real'(access_count), access_cycles_max);
+    end
+    $display("errors: %0d", error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    wait (error_count > 60);
+    $display("too many errors, stopping");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    realtime high;
+    realtime low;
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    high = $rtoi(period_ns * 500.0) / 1000.0;
+    low = period_ns - high;
+    #0.3;
+    forever begin
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+      #(low);
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #1.7;
+    forever begin
+      ring_clk = 1'b1;
+      #2.5;
+      ring_clk = 1'b0;
+      #2.5;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Reference function, mirrored from the Python model
+
+  int          data_position [57];
+  int          data_index [64];
+  logic [56:0] check_mask [6];
+
+  function automatic void init_positions();
+    int j;
+    j = 0;
+    for (int i = 0; i < 6; i++) begin
+      check_mask[i] = '0;
+    end
+    for (int p = 0; p < 64; p++) begin
+      data_index[p] = -1;
+    end
+    for (int p = 3; p < 64; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        data_position[j] = p;
+        data_index[p] = j;
+        for (int i = 0; i < 6; i++) begin
+          check_mask[i][j] = p[i];
+        end
+        j++;
+      end
+    end
+  endfunction
+
+  function automatic logic [5:0] check_bits(logic [56:0] data);
+    logic [5:0] check;
+    for (int i = 0; i < 6; i++) begin
+      check[i] = ^(data & check_mask[i]);
+    end
+    return check;
+  endfunction
+
+  function automatic logic [63:0] secded_encode(logic [56:0] data);
+    logic [62:0] word;
+    word = {check_bits(data), data};
+    return {^word, word};
+  endfunction
+
+  function automatic void secded_decode(input logic [63:0] word, output logic [56:0] data,
+                                        output bit corrected, output bit uncorrectable);
+    logic [5:0] syndrome;
+    data = word[56:0];
+    syndrome = word[62:57] ^ check_bits(data);
+    corrected = 1'b0;
+    uncorrectable = 1'b0;
+    if (^word) begin
+      corrected = 1'b1;
+      if (data_index[syndrome] >= 0) begin
+        data[data_index[syndrome]] = ~data[data_index[syndrome]];
+      end
+    end else if (syndrome != 0) begin
+      uncorrectable = 1'b1;
+    end
+  endfunction
+
+  function automatic logic [2:0] class_need(logic [3:0] opcode);
+    case (opcode[3:2])
+      2'd0: return 3'b001;
+      2'd1: return 3'b010;
+      2'd2: return 3'b100;
+      default: return 3'b111;
+    endcase
+  endfunction
+
+  function automatic logic [79:0] translated(logic [2:0] status, logic [2:0] perm, logic [3:0] attr,
+                                             logic [95:0] request, logic [39:0] paddr);
+    return {status, perm, attr, request[95:92], request[91:82], request[81:66], paddr};
+  endfunction
+
+  function automatic logic [79:0] translate(input logic [95:0] request, input logic [27:0] key,
+                                            input bit key_written, input logic [63:0] dir,
+                                            input bit dir_written, input logic [63:0] leaf,
+                                            input bit leaf_written, output bit unknown);
+    logic [35:0] vpn;
+    logic [56:0] data;
+    logic [2:0]  granted;
+    logic [2:0]  need;
+    bit          corrected;
+    bit          uncorrectable;
+    unknown = 1'b0;
+    vpn = request[47:12];
+    if (!key_written || !key[27] || key[26:15] != request[59:48] || key[11:0] != request[81:70]) begin
+      return translated(KEY_FAULT, 3'd0, 4'd0, request, 40'd0);
+    end
+    if (!dir_written || !dir[63] || dir[62:37] != vpn[35:10]) begin
+      return translated(PAGE_FAULT, 3'd0, 4'd0, request, 40'd0);
+    end
+    if (!leaf_written) begin
+      unknown = 1'b1;
+      return '0;
+    end
+    secded_decode(leaf, data, corrected, uncorrectable);
+    if (uncorrectable) begin
+      return translated(ECC_ERROR, 3'd0, 4'd0, request, 40'd0);
+    end
+    if (!data[0]) begin
+      return translated(PAGE_FAULT, 3'd0, 4'd0, request, 40'd0);
+    end
+    granted = key[14:12] & data[31:29];
+    need = class_need(request[95:92]);
+    if ((granted & need) != need) begin
+      return translated(PERM_FAULT, 3'd0, 4'd0, request, 40'd0);
+    end
+    return translated(OK, granted, data[35:32], request, {data[28:1], request[11:0]});
+  endfunction
+
+  function automatic string describe(logic [79:0] value);
+    return $sformatf("status %0d perm %0d attr %h opcode %h flow %03h handle %04h paddr %010h", value[79:77],
+                     value[76:74], value[73:70], value[69:66], value[65:56], value[55:40], value[39:0]);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Table shadows: what the hardware holds (actual) and what each slice is committed to (view)
+
+  logic [27:0] key_actual [4][64];
+  bit          key_actual_written [4][64];
+  logic [27:0] key_view [4][64];
+  bit          key_view_written [4][64];
+  logic [63:0] dir_actual [256];
+  bit          dir_actual_written [256];
+  logic [63:0] dir_view [4][256];
+  bit          dir_view_written [4][256];
+  logic [63:0] leaf_actual [2048];
+  bit          leaf_actual_written [2048];
+  logic [63:0] leaf_view [4][2048];
+  bit          leaf_view_written [4][2048];
+  bit          racing [4];
+  bit          map_dirty [4];
+  logic [31:0] staged_low;
+
+  function automatic logic [79:0] outcome(int s, logic [95:0] request, bit actual);
+    int          k;
+    int          index;
+    int          leaf_index;
+    logic [35:0] vpn;
+    logic [79:0] result;
+    bit          unknown;
+    k = int'(request[65:60]);
+    vpn = request[47:12];
+    index = int'(vpn[9:2]);
+    if (actual) begin
+      leaf_index = int'({dir_actual[index][36:28], vpn[1:0]});
+      result = translate(request, key_actual[s][k], key_actual_written[s][k], dir_actual[index],
+                         dir_actual_written[index], leaf_actual[leaf_index], leaf_actual_written[leaf_index], unknown);
+    end else begin
+      leaf_index = int'({dir_view[s][index][36:28], vpn[1:0]});
+      result = translate(request, key_view[s][k], key_view_written[s][k], dir_view[s][index],
+                         dir_view_written[s][index], leaf_view[s][leaf_index], leaf_view_written[s][leaf_index],
+                         unknown);
+    end
+    if (unknown) begin
+      fail($sformatf("bench: request for VPN %09h uses leaf entry %0d, which this run never wrote", vpn, leaf_index));
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Scoreboard
+
+  class outstanding;
+    logic [95:0] request;
+    logic [79:0] outcomes[$];
+    longint      accept_edge;
+    bit          hit_latency;
+
+    function void allow(logic [79:0] value);
+      foreach (outcomes[i]) begin
+        if (outcomes[i] == value) begin
+          return;
+        end
+      end
+      outcomes.push_back(value);
+    endfunction
+  endclass
+
+  typedef struct {
+    logic [95:0] request;
+    int          gap;
+    bit          has_expect;
+    logic [79:0] expect_value;
+    bit          hit_latency;
+  } stimulus_t;
+
+  stimulus_t  stimulus [4][$];
+  stimulus_t  pending [4];
+  bit         pending_valid [4];
+  int         pending_gap [4];
+  stimulus_t  driven [4];
+  outstanding board [4][$];
+
+  longint accepted_count [4];
+  longint delivered_count [4];
+  longint window_low;
+  longint window_high;
+  longint window_count [4];
+  longint lane_window_low [4];
+  longint lane_window_high [4];
+  longint lane_window_count [4];
+  int     latency_max_hit;
+  longint latency_hits;
+  int     wait_max [4];
+  longint wait_max_edge [4];
+  bit     ready_low_seen [4];
+  int     outstanding_max [4];
+  int     outstanding_prev [4];
+  bit     core_checks_on;
+  bit     ready_floor_on;
+
+  // any change that a running request may meet adds the new outcome to it
+  function automatic void allow_actual(int s);
+    foreach (board[s][i]) begin
+      board[s][i].allow(outcome(s, board[s][i].request, 1'b1));
+    end
+  endfunction
+
+  function automatic void accept(int lane, logic [95:0] request, stimulus_t item);
+    outstanding entry;
+    logic [79:0] expected;
+    entry = new();
+    entry.request = request;
+    entry.accept_edge = edge_count;
+    entry.hit_latency = item.hit_latency;
+    expected = outcome(lane, request, 1'b0);
+    entry.outcomes.push_back(expected);
+    if (racing[lane]) begin
+      entry.allow(outcome(lane, request, 1'b1));
+    end
+    if (item.has_expect && !racing[lane] && expected != item.expect_value) begin
+      fail($sformatf("bench: reference function and model disagree on lane %0d request %h: function %s, model %s",
+                     lane, request, describe(expected), describe(item.expect_value)));
+    end
+    board[lane].push_back(entry);
+    accepted_count[lane]++;
+  endfunction
+
+  function automatic void deliver(int lane, logic [79:0] value);
+    int     found;
+    int     latency;
+    bit     match;
+    string  allowed;
+    found = -1;
+    foreach (board[lane][i]) begin
+      if (board[lane][i].request[91:82] == value[65:56]) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("lane %0d: translation with no outstanding request of flow %03h: %s", lane, value[65:56],
+                     describe(value)));
+      return;
+    end
+    match = 1'b0;
+    allowed = "";
+    foreach (board[lane][found].outcomes[i]) begin
+      if (board[lane][found].outcomes[i] == value) begin
+        match = 1'b1;
+      end
+      allowed = {allowed, "\n    expected ", describe(board[lane][found].outcomes[i])};
+    end
+    latency = int'(edge_count - board[lane][found].accept_edge) + 1;
+    if (!match) begin
+      string later;
+      later = "";
+      for (int i = found + 1; i < board[lane].size(); i++) begin
+        if (board[lane][i].request[91:82] == value[65:56] && board[lane][i].outcomes[0][55:0] == value[55:0]) begin
+          later = $sformatf(" (it matches the request accepted at edge %0d, a later one of the flow)",
+                            board[lane][i].accept_edge);
+          break;
+        end
+      end
+      fail($sformatf("lane %0d flow %03h: oldest outstanding request %h accepted at edge %0d%s\n    got      %s%s",
+                     lane, value[65:56], board[lane][found].request, board[lane][found].accept_edge, allowed,
+                     describe(value), later));
+    end
+    if (board[lane][found].hit_latency) begin
+      if (latency != 6) begin
+        fail($sformatf("lane %0d flow %03h: hit without contention took %0d cycles, not 6", lane, value[65:56],
+                       latency));
+      end
+      if (latency > latency_max_hit) begin
+        latency_max_hit = latency;
+      end
+      latency_hits++;
+    end
+    if (latency > wait_max[lane]) begin
+      wait_max[lane] = latency;
+      wait_max_edge[lane] = edge_count;
+    end
+    board[lane].delete(found);
+    delivered_count[lane]++;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Core reset tracking: the pin is sampled at every edge
+
+  int     core_low_edges;
+  int     core_high_edges;
+  int     core_last_low;
+  int     core_resets;
+  bit     ready_seen_after_reset [4];
+  longint first_accept_after_reset [4];
+
+  // the reset takes effect at most four cycles after the pin, and the ports are quiet from the third cycle after that
+  localparam int RESET_QUIET = 8;
+
+  int reset_quiet_edge;
+  int reset_quiet_reports;
+
+  function automatic bit core_reset_strict();
+    return core_low_edges >= RESET_QUIET || (core_low_edges == 0 && core_last_low >= RESET_QUIET && core_high_edges < 3);
+  endfunction
+
+  function automatic void core_reset_flush();
+    foreach (board[l]) begin
+      board[l].delete();
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 64; k++) begin
+        key_actual_written[s][k] = 1'b0;
+        key_view_written[s][k] = 1'b0;
+      end
+      for (int i = 0; i < 256; i++) begin
+        dir_view_written[s][i] = 1'b0;
+      end
+      racing[s] = 1'b0;
+      map_dirty[s] = 1'b0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      dir_actual_written[i] = 1'b0;
+    end
+    core_resets++;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Request lanes: drive, accept, check outputs, every core edge
+
+  always @(posedge core_clk) begin
+    logic [3:0]   valid_next;
+    logic [383:0] data_next;
+    bit           strict;
+
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_high_edges == 0 && core_low_edges > 0) begin
+        core_last_low = core_low_edges;
+        for (int l = 0; l < 4; l++) begin
+          ready_seen_after_reset[l] = 1'b0;
+          first_accept_after_reset[l] = -1;
+        end
+      end
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    if (core_low_edges == 1) begin
+      reset_quiet_edge = -1;
+    end
+    if (core_low_edges > 0 && reset_quiet_edge < 0 && rq_ready == 4'd0 && tr_valid == 4'd0) begin
+      reset_quiet_edge = core_low_edges;
+      if (core_checks_on && reset_quiet_reports < 3) begin
+        note($sformatf("rq_ready and tr_valid low from the %0d-th edge after the core reset pin fell", core_low_edges));
+        reset_quiet_reports++;
+      end
+    end
+    if (core_low_edges == RESET_QUIET) begin
+      core_reset_flush();
+    end
+    strict = core_reset_strict();
+
+    valid_next = rq_valid;
+    data_next = rq_data;
+    for (int l = 0; l < 4; l++) begin
+      bit accepted;
+      accepted = rq_valid[l] && rq_ready[l];
+
+      if (core_checks_on) begin
+        if (strict) begin
+          if (rq_ready[l]) begin
+            fail($sformatf("lane %0d: rq_ready high during core reset", l));
+          end
+          if (tr_valid[l]) begin
+            fail($sformatf("lane %0d: tr_valid high during core reset", l));
+          end
+        end else begin
+          if (tr_valid[l]) begin
+            deliver(l, tr_data[80*l +: 80]);
+            if (edge_count >= window_low && edge_count < window_high) begin
+              window_count[l]++;
+            end
+            if (edge_count >= lane_window_low[l] && edge_count < lane_window_high[l]) begin
+              lane_window_count[l]++;
+            end
+          end
+          if (core_high_edges < 20 && core_last_low >= RESET_QUIET) begin
+            if (rq_ready[l]) begin
+              ready_seen_after_reset[l] = 1'b1;
+            end
+            if (core_high_edges == 14 && !ready_seen_after_reset[l]) begin
+              fail($sformatf("lane %0d: rq_ready still low 14 cycles after the core reset pin was released", l));
+            end
+          end else if (ready_floor_on && !rq_ready[l] && board[l].size() <= READY_FLOOR
+                       && outstanding_prev[l] <= READY_FLOOR) begin
+            fail($sformatf("lane %0d: rq_ready low with only %0d requests outstanding", l, board[l].size()));
+          end
+          if (!rq_ready[l]) begin
+            ready_low_seen[l] = 1'b1;
+          end
+          if (accepted) begin
+            accept(l, rq_data[96*l +: 96], driven[l]);
+            if (first_accept_after_reset[l] < 0) begin
+              first_accept_after_reset[l] = core_high_edges;
+            end
+            if (board[l].size() > OUTSTANDING_LIMIT) begin
+              fail($sformatf("lane %0d: %0d requests outstanding, more than the queue and the stages after it hold",
+                             l, board[l].size()));
+            end
+          end
+        end
+        if (board[l].size() > outstanding_max[l]) begin
+          outstanding_max[l] = board[l].size();
+        end
+        outstanding_prev[l] = board[l].size();
+      end
+
+      // next request of the lane, held until it is accepted
+      if (!rq_valid[l] || accepted) begin
+        if (!pending_valid[l] && stimulus[l].size() > 0) begin
+          pending[l] = stimulus[l].pop_front();
+          pending_valid[l] = 1'b1;
+          pending_gap[l] = pending[l].gap;
+        end
+        if (pending_valid[l] && pending_gap[l] == 0) begin
+          valid_next[l] = 1'b1;
+          data_next[96*l +: 96] = pending[l].request;
+          driven[l] = pending[l];
+          pending_valid[l] = 1'b0;
+        end else begin
+          valid_next[l] = 1'b0;
+          data_next[96*l +: 96] = {$urandom, $urandom, $urandom};
+          if (pending_valid[l]) begin
+            pending_gap[l]--;
+          end
+        end
+      end
+    end
+    rq_valid <= valid_next;
+    rq_data <= data_next;
+    edge_count <= edge_count + 1;
+  end
+
+  function automatic bit lanes_idle();
+    for (int l = 0; l < 4; l++) begin
+      if (stimulus[l].size() > 0 || pending_valid[l] || rq_valid[l]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit board_empty();
+    for (int l = 0; l < 4; l++) begin
+      if (board[l].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // every accepted request must leave
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    while (!(lanes_idle() && board_empty()) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    @(posedge core_clk);
+    if (!(lanes_idle() && board_empty())) begin
+      for (int l = 0; l < 4; l++) begin
+        if (board[l].size() > 0) begin
+          fail($sformatf("lane %0d: %0d requests never left; the oldest, flow %03h VPN %09h, was accepted at edge %0d",
+                         l, board[l].size(), board[l][0].request[91:82], board[l][0].request[47:12],
+                         board[l][0].accept_edge));
+        end else if (stimulus[l].size() > 0 || pending_valid[l] || rq_valid[l]) begin
+          fail($sformatf("lane %0d: %0d requests were never accepted", l, stimulus[l].size() + rq_valid[l]));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_lane_empty(int lane, int limit);
+    int waited;
+    waited = 0;
+    while ((stimulus[lane].size() > 0 || board[lane].size() > 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited == limit) begin
+      fail($sformatf("lane %0d: %0d requests still outstanding after %0d cycles", lane, board[lane].size(), limit));
+    end
+  endtask
+
+  task automatic wait_lanes_sent(int limit);
+    int waited;
+    waited = 0;
+    while (!lanes_idle() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Register ring agent
+
+  typedef struct packed {
+    logic        valid;
+    logic        ours;
+    logic        uncertain;
+    logic [63:0] data;
+  } ring_slot_t;
+
+  logic [63:0] ring_send [$];
+  ring_slot_t  ring_history [2];
+  bit          ring_monitor_on;
+  int          ring_pass_percent;
+  bit          tag_open [256];
+  logic [15:0] tag_address [256];
+  bit          tag_write [256];
+  bit          response_valid [256];
+  logic [63:0] response_flit [256];
+  bit          response_immediate [256];
+  realtime     response_time [256];
+  logic [7:0]  ring_next_tag;
+  int          ring_low_edges;
+  int          ring_high_edges;
+  longint      pass_flits;
+  int          access_cycles_max;
+  longint      access_cycles_total;
+  longint      access_count;
+
+  function automatic logic [63:0] ring_passed(logic [63:0] flit);
+    if (flit[59:58] == KIND_READ || flit[59:58] == KIND_WRITE) begin
+      flit[63:60] = flit[63:60] - 4'd1;
+    end
+    return flit;
+  endfunction
+
+  function automatic logic [63:0] random_pass_flit();
+    logic [63:0] flit;
+    flit = {$urandom, $urandom};
+    case ($urandom_range(0, 3))
+      0, 1: begin
+        flit[59:58] = $urandom_range(0, 1);
+        flit[63:60] = $urandom_range(1, 15);
+        flit[57:56] = 2'd0;
+      end
+      2: flit[59:58] = KIND_RESPONSE;
+      default: flit[59:58] = KIND_RESERVED;
+    endcase
+    return flit;
+  endfunction
+
+  function automatic void ring_response(logic [63:0] flit, bit immediate);
+    logic [7:0] tag;
+    tag = flit[55:48];
+    if (flit[59:58] != KIND_RESPONSE) begin
+      fail($sformatf("ring: flit %h in an empty slot is not a response", flit));
+      return;
+    end
+    if (!tag_open[tag] || response_valid[tag]) begin
+      fail($sformatf("ring: response %h to no outstanding access", flit));
+      return;
+    end
+    if (flit[47:32] != tag_address[tag]) begin
+      fail($sformatf("ring: response %h for tag %02h carries address %04h, the access was to %04h", flit, tag,
+                     flit[47:32], tag_address[tag]));
+    end
+    if (tag_write[tag] && flit[57:56] == RING_OK && flit[31:0] != 32'd0) begin
+      fail($sformatf("ring: response %h to a write carries data", flit));
+    end
+    response_valid[tag] = 1'b1;
+    response_flit[tag] = flit;
+    response_immediate[tag] = immediate;
+    response_time[tag] = $realtime;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_slot_t slot;
+    ring_slot_t seen;
+
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end else begin
+      ring_low_edges = 0;
+      ring_high_edges++;
+    end
+
+    // slot driven two edges back
+    seen = ring_history[1];
+    if (ring_monitor_on) begin
+      if (ring_low_edges >= 5) begin
+        if (ring_out_valid) begin
+          fail($sformatf("ring: ring_out_valid high during ring reset (%h)", ring_out_data));
+        end
+      end else if (seen.valid && !seen.ours) begin
+        if (ring_out_valid) begin
+          if (ring_out_data != ring_passed(seen.data)) begin
+            fail($sformatf("ring: flit %h passed as %h, expected %h", seen.data, ring_out_data,
+                           ring_passed(seen.data)));
+          end
+          pass_flits++;
+        end else if (!seen.uncertain && ring_low_edges < 2) begin
+          fail($sformatf("ring: flit %h to another node was not passed on", seen.data));
+        end
+      end else if (seen.valid && seen.ours) begin
+        if (ring_out_valid) begin
+          if (ring_out_data[55:48] != seen.data[55:48]) begin
+            fail($sformatf("ring: slot of access %h carries %h", seen.data, ring_out_data));
+          end else begin
+            ring_response(ring_out_data, 1'b1);
+          end
+        end
+      end else if (ring_out_valid) begin
+        ring_response(ring_out_data, 1'b0);
+      end
+    end
+
+    // next slot: our access, a flit for another node, or nothing
+    slot.uncertain = !ring_rst_n || ring_high_edges < 6;
+    if (ring_send.size() > 0) begin
+      slot.valid = 1'b1;
+      slot.ours = 1'b1;
+      slot.data = ring_send.pop_front();
+    end else if ($urandom_range(0, 99) < ring_pass_percent) begin
+      slot.valid = 1'b1;
+      slot.ours = 1'b0;
+      slot.data = random_pass_flit();
+    end else begin
+      slot.valid = 1'b0;
+      slot.ours = 1'b0;
+      slot.data = {$urandom, $urandom};
+    end
+    ring_in_valid <= slot.valid;
+    ring_in_data <= slot.data;
+    ring_history[1] = ring_history[0];
+    ring_history[0] = slot;
+    ring_edge_count++;
+  end
+
+  // one access; answered is low when no response came within the limit
+  task automatic ring_access(input logic [1:0] kind, input logic [15:0] address, input logic [31:0] data,
+                             input int limit, output bit answered, output logic [1:0] status,
+                             output logic [31:0] read_data, output bit immediate);
+    logic [7:0] tag;
+    int         waited;
+    tag = ring_next_tag;
+    ring_next_tag++;
+    tag_open[tag] = 1'b1;
+    tag_address[tag] = address;
+    tag_write[tag] = kind == KIND_WRITE;
+    response_valid[tag] = 1'b0;
+    ring_send.push_back({4'd0, kind, 2'd0, tag, address, kind == KIND_WRITE ? data : 32'd0});
+    waited = 0;
+    while (!response_valid[tag] && waited < limit) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    answered = response_valid[tag];
+    status = response_flit[tag][57:56];
+    read_data = response_flit[tag][31:0];
+    immediate = response_immediate[tag];
+    tag_open[tag] = 1'b0;
+    if (answered && status == RING_OK) begin
+      access_cycles_total += waited;
+      access_count++;
+      if (waited > access_cycles_max) begin
+        access_cycles_max = waited;
+      end
+    end
+  endtask
+
+  // shadow bookkeeping of a register write that is about to be sent
+  function automatic void write_begins(logic [15:0] address, logic [31:0] data);
+    if (address < 16'h0200) begin
+      if (!address[0]) begin
+        staged_low = data;
+      end else begin
+        dir_actual[address[8:1]] = {data, staged_low};
+        dir_actual_written[address[8:1]] = 1'b1;
+        for (int s = 0; s < 4; s++) begin
+          racing[s] = 1'b1;
+          map_dirty[s] = 1'b1;
+          allow_actual(s);
+        end
+      end
+    end else if (address >= LEAF_BASE && address < LEAF_BASE + 16'h1000) begin
+      if (!address[0]) begin
+        staged_low = data;
+      end else begin
+        leaf_actual[address[11:1]] = {data, staged_low};
+        leaf_actual_written[address[11:1]] = 1'b1;
+        for (int s = 0; s < 4; s++) begin
+          racing[s] = 1'b1;
+          map_dirty[s] = 1'b1;
+          allow_actual(s);
+        end
+      end
+    end else if (address >= 16'h4000 && address < 16'h8000 && address[11:0] < 12'h040) begin
+      key_actual[address[13:12]][address[5:0]] = data[27:0];
+      key_actual_written[address[13:12]][address[5:0]] = 1'b1;
+      racing[address[13:12]] = 1'b1;
+      allow_actual(address[13:12]);
+    end
+  endfunction
+
+  function automatic void commit_slice(int s);
+    for (int k = 0; k < 64; k++) begin
+      key_view[s][k] = key_actual[s][k];
+      key_view_written[s][k] = key_actual_written[s][k];
+    end
+    for (int i = 0; i < 256; i++) begin
+      dir_view[s][i] = dir_actual[i];
+      dir_view_written[s][i] = dir_actual_written[i];
+    end
+    for (int j = 0; j < 2048; j++) begin
+      leaf_view[s][j] = leaf_actual[j];
+      leaf_view_written[s][j] = leaf_actual_written[j];
+    end
+    racing[s] = 1'b0;
+    map_dirty[s] = 1'b0;
+  endfunction
+
+  function automatic void write_answered(logic [15:0] address);
+    if (address >= 16'h4000 && address < 16'h8000) begin
+      int s;
+      s = address[13:12];
+      if (address[11:0] < 12'h040) begin
+        key_view[s][address[5:0]] = key_actual[s][address[5:0]];
+        key_view_written[s][address[5:0]] = key_actual_written[s][address[5:0]];
+        racing[s] = map_dirty[s];
+      end else if (address[11:0] == INVALIDATE) begin
+        commit_slice(s);
+      end
+    end
+  endfunction
+
+  // Register accesses run one at a time in one process, which also keeps the shadows, so the reference
+  // function is inlined in few places
+  typedef struct {
+    int          operation;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [1:0]  expected;
+  } command_t;
+
+  localparam int COMMAND_READ = 0;
+  localparam int COMMAND_WRITE = 1;
+  localparam int COMMAND_COMMIT = 2;
+
+  command_t    commands [$];
+  int          commands_issued;
+  int          commands_done;
+  logic [31:0] command_result;
+
+  initial begin
+    commands_issued = 0;
+    commands_done = 0;
+    forever begin
+      command_t    command;
+      bit          answered;
+      logic [1:0]  status;
+      logic [31:0] read_data;
+      bit          immediate;
+      wait (commands.size() > 0);
+      command = commands.pop_front();
+      read_data = '0;
+      if (command.operation == COMMAND_COMMIT) begin
+        for (int s = 0; s < 4; s++) begin
+          commit_slice(s);
+        end
+      end else begin
+        if (command.operation == COMMAND_WRITE) begin
+          write_begins(command.address, command.data);
+        end
+        ring_access(command.operation == COMMAND_WRITE ? KIND_WRITE : KIND_READ, command.address, command.data,
+                    4000, answered, status, read_data, immediate);
+        if (!answered) begin
+          fail($sformatf("ring: %s %04h got no response", command.operation == COMMAND_WRITE ? "write to" : "read of",
+                         command.address));
+        end else if (status != command.expected) begin
+          fail($sformatf("ring: %s %04h answered with status %0d, expected %0d",
+                         command.operation == COMMAND_WRITE ? "write to" : "read of", command.address, status,
+                         command.expected));
+        end else if (status == RING_OK && command.operation == COMMAND_WRITE) begin
+          write_answered(command.address);
+        end
+      end
+      command_result = read_data;
+      commands_done++;
+    end
+  end
+
+  task automatic reg_command(input int operation, input logic [15:0] address, input logic [31:0] data,
+                             input logic [1:0] expected, output logic [31:0] result);
+    command_t command;
+    int       ticket;
+    command.operation = operation;
+    command.address = address;
+    command.data = data;
+    command.expected = expected;
+    commands.push_back(command);
+    commands_issued++;
+    ticket = commands_issued;
+    wait (commands_done >= ticket);
+    result = command_result;
+  endtask
+
+  // only where no slice can hold a translation of a changed entry, as after a core reset
+  task automatic commit_views();
+    logic [31:0] result;
+    reg_command(COMMAND_COMMIT, '0, '0, RING_OK, result);
+  endtask
+
+  function automatic void commit_all();
+    for (int s = 0; s < 4; s++) begin
+      commit_slice(s);
+    end
+  endfunction
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data,
+                           input logic [1:0] expected = RING_OK);
+    logic [31:0] result;
+    reg_command(COMMAND_WRITE, address, data, expected, result);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data,
+                          input logic [1:0] expected = RING_OK);
+    reg_command(COMMAND_READ, address, 32'd0, expected, data);
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data != expected) begin
+      fail($sformatf("ring: %s (%04h) reads %0d (%h), expected %0d (%h)", what, address, data, data, expected,
+                     expected));
+    end
+  endtask
+
+  function automatic logic [15:0] slice_address(int s, int offset);
+    return 16'h4000 + 16'(s * 'h1000 + offset);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Table helpers
+
+  function automatic logic [27:0] key_entry(bit valid, logic [11:0] tag, logic [2:0] perm, logic [11:0] base);
+    return {valid, tag, perm, base};
+  endfunction
+
+  function automatic logic [63:0] dir_entry(bit valid, logic [25:0] high, logic [8:0] row);
+    return {valid, high, row, 28'($urandom)};
+  endfunction
+
+  function automatic logic [56:0] leaf_data(bit valid, logic [27:0] ppn, logic [2:0] perm, logic [3:0] attr);
+    return {21'($urandom), attr, perm, ppn, valid};
+  endfunction
+
+  task automatic write_key(int s, int k, logic [27:0] entry);
+    reg_write(slice_address(s, k), {4'd0, entry});
+  endtask
+
+  task automatic write_dir(int index, logic [63:0] entry);
+    reg_write(16'(2 * index), entry[31:0]);
+    reg_write(16'(2 * index + 1), entry[63:32]);
+  endtask
+
+  task automatic write_leaf(int index, logic [63:0] word);
+    reg_write(LEAF_BASE + 16'(2 * index), word[31:0]);
+    reg_write(LEAF_BASE + 16'(2 * index + 1), word[63:32]);
+  endtask
+
+  task automatic invalidate(int s);
+    reg_write(slice_address(s, INVALIDATE), $urandom);
+  endtask
+
+  task automatic invalidate_all();
+    for (int s = 0; s < 4; s++) begin
+      invalidate(s);
+    end
+  endtask
+
+  task automatic clear_slice_counters(int s);
+    for (int offset = HITS; offset <= FAULTS; offset++) begin
+      reg_write(slice_address(s, offset), $urandom);
+    end
+  endtask
+
+  // keys 0 to 3 grant everything, 4 only read, 5 is written invalid and 6 never written
+  task automatic setup_keys();
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        write_key(s, k, key_entry(1'b1, 12'($urandom), 3'b111, 12'($urandom)));
+      end
+      write_key(s, 4, key_entry(1'b1, 12'($urandom), 3'b001, 12'($urandom)));
+      write_key(s, 5, key_entry(1'b0, 12'($urandom), 3'b111, 12'($urandom)));
+    end
+  endtask
+
+  logic [25:0] region;
+
+  function automatic logic [35:0] page(int index, int low);
+    return {region, 8'(index), 2'(low)};
+  endfunction
+
+  // one directory entry and its four leaf entries; perm_mix also grants partial permissions
+  task automatic map_group(int index, int row, bit perm_mix);
+    write_dir(index, dir_entry(1'b1, region, 9'(row)));
+    for (int low = 0; low < 4; low++) begin
+      logic [2:0] perm;
+      perm = 3'b111;
+      if (perm_mix && $urandom_range(0, 2) == 0) begin
+        perm = 3'($urandom_range(1, 6));
+      end
+      write_leaf(4 * row + low, secded_encode(leaf_data(1'b1, 28'($urandom), perm, 4'($urandom))));
+    end
+  endtask
+
+  function automatic logic [95:0] make_request(int lane, logic [9:0] flow, logic [35:0] vpn, int key_mode,
+                                               logic [3:0] opcode);
+    int          k;
+    logic [11:0] tag;
+    logic [11:0] base;
+    k = $urandom_range(0, key_pick_max);
+    if (key_mode == KEY_READ_ONLY) begin
+      k = 4;
+    end else if (key_mode == KEY_INVALID) begin
+      k = $urandom_range(5, 6);
+    end
+    tag = key_actual[lane][k][26:15];
+    base = key_actual[lane][k][11:0];
+    if (key_mode == KEY_BAD_TAG) begin
+      tag ^= 12'(1 << $urandom_range(0, 11));
+    end else if (key_mode == KEY_BAD_BASE) begin
+      base ^= 12'(1 << $urandom_range(0, 11));
+    end
+    return {opcode, flow, base, 4'($urandom), 6'(k), tag, vpn, 12'($urandom)};
+  endfunction
+
+  function automatic stimulus_t item(logic [95:0] request, int gap, bit hit_latency = 1'b0);
+    stimulus_t value;
+    value.request = request;
+    value.gap = gap;
+    value.has_expect = 1'b0;
+    value.expect_value = '0;
+    value.hit_latency = hit_latency;
+    return value;
+  endfunction
+
+  function automatic logic [9:0] flow_of(int lane, int index);
+    return 10'(lane * 200 + index * 7 + 3);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Traffic feeders that keep a lane busy until told to stop
+
+  bit          feed_on [4];
+  logic [35:0] feed_pages [4][$];
+  int          feed_flows [4];
+  int          feed_gap_max [4];
+  int          feed_fault_percent [4];
+
+  function automatic stimulus_t feed_item(int lane);
+    int          key_mode;
+    logic [35:0] vpn;
+    key_mode = KEY_GOOD;
+    if ($urandom_range(0, 99) < feed_fault_percent[lane]) begin
+      key_mode = $urandom_range(KEY_READ_ONLY, KEY_INVALID);
+    end
+    vpn = feed_pages[lane][$urandom_range(0, feed_pages[lane].size() - 1)];
+    return item(make_request(lane, flow_of(lane, $urandom_range(0, feed_flows[lane] - 1)), vpn, key_mode,
+                             4'($urandom)), $urandom_range(0, 3) == 0 ? $urandom_range(0, feed_gap_max[lane]) : 0);
+  endfunction
+
+  task automatic feeder(int lane);
+    while (feed_on[lane]) begin
+      while (stimulus[lane].size() < 4) begin
+        stimulus[lane].push_back(feed_item(lane));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic start_feeders(bit [3:0] lanes);
+    for (int l = 0; l < 4; l++) begin
+      if (lanes[l]) begin
+        automatic int lane = l;
+        feed_on[lane] = 1'b1;
+        fork
+          feeder(lane);
+        join_none
+      end
+    end
+  endtask
+
+  task automatic stop_feeders();
+    for (int l = 0; l < 4; l++) begin
+      feed_on[l] = 1'b0;
+    end
+    @(posedge core_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Initial state, reset and the self-test of the reference function
+
+  task automatic init_state();
+    init_positions();
+    error_count = 0;
+    edge_count = 0;
+    ring_edge_count = 0;
+    rq_valid = '0;
+    rq_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    staged_low = '0;
+    window_low = -1;
+    window_high = -1;
+    latency_max_hit = 0;
+    latency_hits = 0;
+    core_checks_on = 1'b0;
+    ready_floor_on = 1'b0;
+    ring_monitor_on = 1'b0;
+    ring_pass_percent = 0;
+    ring_next_tag = 8'd0;
+    ring_low_edges = 0;
+    ring_high_edges = 0;
+    pass_flits = 0;
+    access_cycles_max = 0;
+    access_cycles_total = 0;
+    access_count = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_last_low = 0;
+    core_resets = 0;
+    reset_quiet_edge = -1;
+    reset_quiet_reports = 0;
+    ring_history[0] = '0;
+    ring_history[1] = '0;
+    for (int i = 0; i < 256; i++) begin
+      tag_open[i] = 1'b0;
+      tag_address[i] = '0;
+      tag_write[i] = 1'b0;
+      response_valid[i] = 1'b0;
+      response_flit[i] = '0;
+      response_immediate[i] = 1'b0;
+      response_time[i] = 0;
+      dir_actual[i] = '0;
+      dir_actual_written[i] = 1'b0;
+    end
+    for (int j = 0; j < 2048; j++) begin
+      leaf_actual[j] = '0;
+      leaf_actual_written[j] = 1'b0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 64; k++) begin
+        key_actual[s][k] = '0;
+        key_actual_written[s][k] = 1'b0;
+      end
+      accepted_count[s] = 0;
+      delivered_count[s] = 0;
+      window_count[s] = 0;
+      lane_window_low[s] = -1;
+      lane_window_high[s] = -1;
+      lane_window_count[s] = 0;
+      wait_max[s] = 0;
+      wait_max_edge[s] = 0;
+      ready_low_seen[s] = 1'b0;
+      outstanding_max[s] = 0;
+      outstanding_prev[s] = 0;
+      pending_valid[s] = 1'b0;
+      pending_gap[s] = 0;
+      feed_on[s] = 1'b0;
+      feed_flows[s] = 4;
+      feed_gap_max[s] = 0;
+      feed_fault_percent[s] = 0;
+      ready_seen_after_reset[s] = 1'b0;
+      first_accept_after_reset[s] = -1;
+    end
+    commit_all();
+  endtask
+
+  task automatic self_test();
+    logic [319:0] vectors [64];
+    int           count;
+    for (int i = 0; i < 64; i++) begin
+      vectors[i] = '1;
+    end
+    $readmemh("tests/cases/secded_vectors.hex", vectors);
+    count = 0;
+    for (int i = 0; i < 64; i++) begin
+      logic [56:0] data;
+      bit          corrected;
+      bit          uncorrectable;
+      if (vectors[i] == '1) begin
+        continue;
+      end
+      count++;
+      if (secded_encode(vectors[i][256 +: 57]) != vectors[i][255:192]) begin
+        fail($sformatf("bench: SEC-DED encode of %h differs from the model", vectors[i][319:256]));
+      end
+      secded_decode(vectors[i][191:128], data, corrected, uncorrectable);
+      if ({7'd0, data} != vectors[i][127:64] || corrected != vectors[i][0] || uncorrectable != vectors[i][1]) begin
+        fail($sformatf("bench: SEC-DED decode of %h differs from the model", vectors[i][191:128]));
+      end
+    end
+    if (count == 0) begin
+      fail("bench: no SEC-DED vectors read from tests/cases/secded_vectors.hex");
+    end
+  endtask
+
+  // both resets from power-up; nothing is judged before they have acted
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_edges(12);
+    core_checks_on = 1'b1;
+    @(posedge ring_clk);
+    while (ring_low_edges < 6) begin
+      @(posedge ring_clk);
+    end
+    ring_monitor_on = 1'b1;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_edges(20);
+    for (int l = 0; l < 4; l++) begin
+      if (!rq_ready[l]) begin
+        fail($sformatf("lane %0d: rq_ready low 20 cycles after reset", l));
+      end
+    end
+    ready_floor_on = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Page sets shared by the tests
+
+  function automatic void shuffle_pages(ref logic [35:0] pages[$]);
+    for (int i = pages.size() - 1; i > 0; i--) begin
+      int          j;
+      logic [35:0] swap;
+      j = $urandom_range(0, i);
+      swap = pages[i];
+      pages[i] = pages[j];
+      pages[j] = swap;
+    end
+  endfunction
+
+  // a page whose directory entry holds another VPN, so its walk ends in PAGE_FAULT
+  function automatic logic [35:0] unmapped_page();
+    return {region ^ 26'h2AAAAAA, 10'($urandom)};
+  endfunction
+
+  function automatic logic [35:0] pick(ref logic [35:0] pages[$]);
+    return pages[$urandom_range(0, pages.size() - 1)];
+  endfunction
+
+  task automatic warm(ref logic [35:0] pages[$], input bit [3:0] lanes);
+    for (int l = 0; l < 4; l++) begin
+      if (lanes[l]) begin
+        foreach (pages[p]) begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, p % 8), pages[p], KEY_GOOD, 4'($urandom)), 0));
+        end
+      end
+    end
+    drain(4000);
+    wait_edges(100);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // workload: sustained hits on all four lanes
+
+  task automatic test_workload();
+    logic [35:0] hot[$];
+    int          requests;
+    longint      total;
+    longint      span;
+    realtime     window_start;
+    realtime     window_end;
+    if (!$value$plusargs("requests=%d", requests)) begin
+      requests = 2000;
+    end
+    setup_keys();
+    for (int g = 0; g < 4; g++) begin
+      map_group('h40 + g, 64 + g, 1'b0);
+      for (int low = 0; low < 4; low++) begin
+        hot.push_back(page('h40 + g, low));
+      end
+    end
+    commit_views();
+    warm(hot, 4'b1111);
+    for (int s = 0; s < 4; s++) begin
+      clear_slice_counters(s);
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      repeat (requests) begin
+        stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 7)), pick(hot), KEY_GOOD,
+                                                4'($urandom)), 0, 1'b1));
+      end
+    end
+    window_low = edge_count + 40;
+    window_high = window_low + requests - 100;
+    while (edge_count < window_low) begin
+      @(posedge core_clk);
+    end
+    window_start = $realtime;
+    while (edge_count < window_high) begin
+      @(posedge core_clk);
+    end
+    window_end = $realtime;
+    drain(2000);
+
+    total = 0;
+    span = window_high - window_low;
+    for (int l = 0; l < 4; l++) begin
+      total += window_count[l];
+      if (window_count[l] != span) begin
+        fail($sformatf("lane %0d delivered %0d translations in %0d cycles of sustained hits", l, window_count[l],
+                       span));
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      reg_check(slice_address(s, HITS), requests, $sformatf("hits of slice %0d", s));
+      reg_check(slice_address(s, WALKS), 0, $sformatf("walks of slice %0d", s));
+    end
+    $display("sustained hits: %0d translations in %0d cycles, %0d hits timed", total, span, latency_hits);
+    $display("FIGURE translations_per_cycle %0.3f", real'(total) / real'(span));
+    $display("FIGURE hit_latency_cycles %0d", latency_max_hit);
+    $display("FIGURE workload_window_start_ns %0.1f", window_start);
+    $display("FIGURE workload_window_end_ns %0.1f", window_end);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // replay: the model's tables and request stream, light traffic with many fills
+
+  task automatic test_replay();
+    logic [47:0]  writes [256];
+    logic [191:0] lines [1024];
+    int           faults [4];
+    int           requests;
+    bit           done;
+    logic [31:0]  corrected;
+    logic [31:0]  uncorrectable;
+    for (int i = 0; i < 256; i++) begin
+      writes[i] = '1;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      lines[i] = '1;
+    end
+    $readmemh("tests/cases/replay_tables.hex", writes);
+    $readmemh("tests/cases/replay_requests.hex", lines);
+    foreach (writes[i]) begin
+      if (writes[i] != '1) begin
+        reg_write(writes[i][47:32], writes[i][31:0]);
+      end
+    end
+    commit_views();
+
+    requests = 0;
+    for (int l = 0; l < 4; l++) begin
+      faults[l] = 0;
+    end
+    foreach (lines[i]) begin
+      stimulus_t value;
+      int        lane;
+      if (lines[i] == '1) begin
+        continue;
+      end
+      lane = int'(lines[i][191:188]);
+      value = item(lines[i][175:80], int'(lines[i][187:180]));
+      value.has_expect = 1'b1;
+      value.expect_value = lines[i][79:0];
+      stimulus[lane].push_back(value);
+      if (lines[i][79:77] != OK) begin
+        faults[lane]++;
+      end
+      requests++;
+    end
+    if (requests == 0) begin
+      fail("bench: no requests read from tests/cases/replay_requests.hex");
+    end
+
+    // invalidations leave the tables alone, so they only force more walks
+    done = 1'b0;
+    fork
+      begin
+        while (!done) begin
+          wait_edges($urandom_range(150, 350));
+          if (!done) begin
+            invalidate($urandom_range(0, 3));
+          end
+        end
+      end
+      begin
+        drain(40000);
+        done = 1'b1;
+      end
+    join
+
+    for (int s = 0; s < 4; s++) begin
+      reg_check(slice_address(s, FAULTS), faults[s], $sformatf("faults of slice %0d", s));
+      reg_check(slice_address(s, OCCUPANCY), 0, $sformatf("occupancy of slice %0d", s));
+    end
+    reg_read(CORRECTED_ERRORS, corrected);
+    reg_read(UNCORRECTABLE_ERRORS, uncorrectable);
+    if (corrected == 0 || uncorrectable == 0) begin
+      fail($sformatf("ring: %0d corrected and %0d uncorrectable walks counted, the stream has both kinds",
+                     corrected, uncorrectable));
+    end
+    $display("replay: %0d requests, %0d corrected and %0d uncorrectable walks", requests, corrected, uncorrectable);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // recover: one flow misses at full input rate while the others hit
+
+  task automatic test_recover();
+    logic [35:0] hot[$];
+    logic [35:0] miss[$];
+    bit          done;
+    longint      phase_start;
+    longint      phase_end;
+    longint      phase_delivered [4];
+    int          replay_wait;
+    setup_keys();
+    for (int g = 0; g < 6; g++) begin
+      map_group('h50 + g, 80 + g, 1'b0);
+      for (int low = 0; low < 4; low++) begin
+        if (g < 4) begin
+          hot.push_back(page('h50 + g, low));
+        end else begin
+          miss.push_back(page('h50 + g, low));
+        end
+      end
+    end
+    for (int g = 6; g < 8; g++) begin
+      write_dir('h50 + g, dir_entry(1'b1, region, 9'(80 + g)));
+      for (int low = 0; low < 4; low++) begin
+        write_leaf(4 * (80 + g) + low, secded_encode(leaf_data(1'b0, 28'($urandom), 3'b111, 4'($urandom))));
+        miss.push_back(page('h50 + g, low));
+      end
+    end
+    commit_views();
+    warm(hot, 4'b1111);
+
+    // every fourth request belongs to the missing flow, which opens a new page every fourth time and
+    // parks its other requests behind it; the other flows hit
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 1200; i++) begin
+        if ((l == 0 || l == 2) && i % 4 == 0) begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, 9), i % 16 == 0 || $urandom_range(0, 1) ?
+                                                  miss[(i / 16) % miss.size()] : pick(hot), KEY_GOOD,
+                                                  4'($urandom)), 0));
+        end else begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 5)), pick(hot), KEY_GOOD,
+                                                  4'($urandom)), 0, l == 1 || l == 3));
+        end
+      end
+      for (int i = 0; i < 600; i++) begin
+        stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 5)), pick(hot), KEY_GOOD,
+                                                4'($urandom)), 0, l == 1 || l == 3));
+      end
+    end
+    phase_start = edge_count;
+    fork
+      begin
+        while (stimulus[0].size() > 600 || stimulus[2].size() > 600) begin
+          @(posedge core_clk);
+        end
+        phase_end = edge_count;
+        phase_delivered[0] = delivered_count[0];
+        phase_delivered[2] = delivered_count[2];
+      end
+      begin
+        longint start [4];
+        start[0] = -1;
+        start[2] = -1;
+        while (start[0] < 0 || start[2] < 0 || edge_count < start[0] + 205 || edge_count < start[2] + 205) begin
+          for (int l = 0; l < 4; l += 2) begin
+            if (start[l] < 0 && stimulus[l].size() <= 250) begin
+              start[l] = edge_count;
+              lane_window_low[l] = edge_count + 2;
+              lane_window_high[l] = edge_count + 202;
+            end
+          end
+          @(posedge core_clk);
+        end
+      end
+    join
+    drain(8000);
+    for (int l = 0; l < 4; l += 2) begin
+      real rate;
+      rate = real'(phase_delivered[l] - 16) / real'(phase_end - phase_start);
+      $display("lane %0d: %0.3f translations per cycle while one flow missed, longest wait %0d cycles", l, rate,
+               wait_max[l]);
+      if (lane_window_count[l] != 200) begin
+        fail($sformatf("lane %0d delivered %0d translations in 200 cycles of hits after its missing flow stopped",
+                       l, lane_window_count[l]));
+      end
+    end
+    replay_wait = wait_max[0] > wait_max[2] ? wait_max[0] : wait_max[2];
+    $display("longest replay wait: %0d cycles", replay_wait);
+
+    // heavier: a new page every fourth cycle, with invalidations, reported but not judged
+    wait_max[0] = 0;
+    wait_max[2] = 0;
+    for (int l = 0; l < 4; l += 2) begin
+      for (int i = 0; i < 600; i++) begin
+        if (i % 4 == 0) begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, 9), miss[(i / 4) % miss.size()], KEY_GOOD,
+                                                  4'($urandom)), 0));
+        end else begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 5)), pick(hot), KEY_GOOD,
+                                                  4'($urandom)), 0));
+        end
+      end
+    end
+    phase_start = edge_count;
+    phase_delivered[0] = delivered_count[0];
+    phase_delivered[2] = delivered_count[2];
+    done = 1'b0;
+    fork
+      begin
+        while (!done) begin
+          wait_edges(300);
+          if (!done) begin
+            invalidate(0);
+            invalidate(2);
+          end
+        end
+      end
+      begin
+        wait_lanes_sent(20000);
+        done = 1'b1;
+      end
+    join
+    phase_end = edge_count;
+    drain(8000);
+    for (int l = 0; l < 4; l += 2) begin
+      $display("lane %0d: %0.3f translations per cycle with a new page every fourth request, longest wait %0d cycles",
+               l, real'(delivered_count[l] - phase_delivered[l]) / real'(phase_end - phase_start), wait_max[l]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // stride: one flow strides over more new pages than there are page slots
+
+  task automatic test_stride();
+    logic [35:0] mapped[$];
+    logic [35:0] strided[$];
+    logic [35:0] unmapped[$];
+    logic [9:0]  flow;
+    setup_keys();
+    for (int g = 0; g < 6; g++) begin
+      map_group('h60 + g, 96 + g, 1'b0);
+      for (int low = 0; low < 4; low++) begin
+        mapped.push_back(page('h60 + g, low));
+        strided.push_back(page('h60 + g, low));
+        strided.push_back(page('h68 + g, low));
+      end
+    end
+    commit_views();
+    repeat (64) begin
+      unmapped.push_back(unmapped_page());
+    end
+
+    // one lane, one flow, 48 new pages back to back
+    flow = flow_of(0, 1);
+    foreach (strided[i]) begin
+      stimulus[0].push_back(item(make_request(0, flow, strided[i], KEY_GOOD, 4'($urandom)), 0));
+    end
+    drain(6000);
+    invalidate(0);
+
+    // sixteen flows take every slot, then one flow parks slotless and its later misses must not take slots
+    for (int l = 1; l < 4; l++) begin
+      feed_pages[l] = unmapped;
+      feed_flows[l] = 3;
+    end
+    start_feeders(4'b1110);
+    for (int i = 0; i < 16; i++) begin
+      stimulus[0].push_back(item(make_request(0, flow_of(0, 10 + i), mapped[i], KEY_GOOD, 4'($urandom)), 0));
+    end
+    stimulus[0].push_back(item(make_request(0, flow, mapped[16], KEY_GOOD, 4'($urandom)), 0));
+    for (int i = 0; i < 16; i++) begin
+      stimulus[0].push_back(item(make_request(0, flow, mapped[i], KEY_GOOD, 4'($urandom)), 0));
+    end
+    wait_lane_empty(0, 6000);
+    stop_feeders();
+    drain(6000);
+    invalidate_all();
+
+    // every lane strides, two flows each
+    for (int l = 0; l < 4; l++) begin
+      logic [35:0] order[$];
+      order = strided;
+      shuffle_pages(order);
+      foreach (order[i]) begin
+        stimulus[l].push_back(item(make_request(l, flow_of(l, i % 2), order[i], KEY_GOOD, 4'($urandom)), 0));
+      end
+    end
+    drain(12000);
+    for (int l = 0; l < 4; l++) begin
+      $display("lane %0d: at most %0d requests outstanding, longest wait %0d cycles", l, outstanding_max[l],
+               wait_max[l]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // queue: full queue on every lane, then back-to-back misses and hits behind their flow's miss
+
+  task automatic test_queue();
+    logic [35:0] hot[$];
+    logic [35:0] cold[$];
+    setup_keys();
+    for (int g = 0; g < 4; g++) begin
+      map_group('h70 + g, 112 + g, 1'b1);
+      for (int low = 0; low < 4; low++) begin
+        if (g == 0) begin
+          hot.push_back(page('h70 + g, low));
+        end else begin
+          cold.push_back(page('h70 + g, low));
+        end
+      end
+    end
+    commit_views();
+    for (int l = 0; l < 4; l++) begin
+      ready_low_seen[l] = 1'b0;
+      for (int i = 0; i < 200; i++) begin
+        stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 3)),
+                                                $urandom_range(0, 7) == 0 ? pick(cold) : unmapped_page(),
+                                                KEY_GOOD, 4'($urandom)), 0));
+      end
+    end
+    drain(20000);
+    for (int l = 0; l < 4; l++) begin
+      if (!ready_low_seen[l]) begin
+        fail($sformatf("lane %0d: rq_ready never dropped, so the queue was never full", l));
+      end
+      $display("lane %0d: queue full reached, at most %0d requests outstanding", l, outstanding_max[l]);
+    end
+    wait_edges(5);
+    for (int l = 0; l < 4; l++) begin
+      if (!rq_ready[l]) begin
+        fail($sformatf("lane %0d: rq_ready low after the queue drained", l));
+      end
+    end
+
+    // a hit right behind its own flow's miss, and misses to new pages back to back
+    for (int round = 0; round < 3; round++) begin
+      invalidate_all();
+      warm(hot, 4'b1111);
+      for (int l = 0; l < 4; l++) begin
+        logic [35:0] order[$];
+        order = cold;
+        shuffle_pages(order);
+        for (int i = 0; i < 6; i++) begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, i), order[i], KEY_GOOD, 4'($urandom)), 0));
+          stimulus[l].push_back(item(make_request(l, flow_of(l, i), hot[i % 4], KEY_GOOD, 4'($urandom)), 0));
+        end
+        for (int i = 6; i < 12; i++) begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, i), order[i], KEY_GOOD, 4'($urandom)), 0));
+        end
+        for (int i = 6; i < 12; i++) begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, i), hot[i % 4], KEY_GOOD, 4'($urandom)), 0));
+        end
+      end
+      drain(4000);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // tableops: key writes under full-rate traffic, and key faults in a flow with misses parked
+
+  task automatic test_tableops();
+    logic [35:0] hot[$];
+    logic [9:0]  first;
+    logic [9:0]  second;
+    bit          done;
+    setup_keys();
+    for (int g = 0; g < 4; g++) begin
+      map_group('h80 + g, 128 + g, 1'b0);
+      for (int low = 0; low < 4; low++) begin
+        hot.push_back(page('h80 + g, low));
+      end
+    end
+    commit_views();
+    warm(hot, 4'b1111);
+
+    // few flows, so a displaced request meets its own flow's older request
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 2400; i++) begin
+        int key_mode;
+        key_mode = $urandom_range(0, 99) < 8 ? $urandom_range(KEY_READ_ONLY, KEY_INVALID) : KEY_GOOD;
+        stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 1)),
+                                                $urandom_range(0, 6) == 0 ? unmapped_page() : pick(hot),
+                                                key_mode, 4'($urandom)), 0));
+      end
+    end
+    done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 16 && !lanes_idle(); i++) begin
+          int          s;
+          int          k;
+          logic [27:0] entry;
+          s = i % 4;
+          k = (i / 4) % 4;
+          entry = key_actual[s][k];
+          entry[13] = ~entry[13];
+          if (i % 5 == 4) begin
+            entry[26:15] = ~entry[26:15];
+          end
+          write_key(s, k, entry);
+          wait_edges($urandom_range(20, 120));
+        end
+      end
+      begin
+        drain(40000);
+      end
+    join
+    drain(4000);
+
+    // key faults mixed into a flow whose misses are parked; only good keys walk
+    invalidate(1);
+    clear_slice_counters(1);
+    first = flow_of(1, 0);
+    second = flow_of(1, 1);
+    stimulus[1].push_back(item(make_request(1, first, hot[0], KEY_GOOD, 4'b0000), 0));
+    stimulus[1].push_back(item(make_request(1, first, hot[1], KEY_BAD_TAG, 4'b0000), 0));
+    stimulus[1].push_back(item(make_request(1, second, hot[2], KEY_GOOD, 4'b0000), 0));
+    stimulus[1].push_back(item(make_request(1, first, hot[3], KEY_BAD_BASE, 4'b0000), 0));
+    stimulus[1].push_back(item(make_request(1, first, hot[2], KEY_GOOD, 4'b0000), 0));
+    stimulus[1].push_back(item(make_request(1, first, hot[4], KEY_INVALID, 4'b0000), 0));
+    stimulus[1].push_back(item(make_request(1, first, hot[0], KEY_GOOD, 4'b0000), 0));
+    stimulus[1].push_back(item(make_request(1, second, hot[5], KEY_BAD_TAG, 4'b0000), 0));
+    stimulus[1].push_back(item(make_request(1, first, hot[1], KEY_GOOD, 4'b0000), 0));
+    drain(2000);
+    reg_check(slice_address(1, WALKS), 3, "walks of slice 1 for three new pages with good keys");
+    reg_check(slice_address(1, FAULTS), 4, "faults of slice 1 for four key faults");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // invalidate: changes and fills in one cache set, invalidations racing fills and walks
+
+  task automatic test_invalidate();
+    logic [35:0] set_pages[$];
+    logic [35:0] hot[$];
+    logic [35:0] unmapped[$];
+    int          leaf_index [8];
+    int          pre_cycles;
+    if (!$value$plusargs("pre_cycles=%d", pre_cycles)) begin
+      pre_cycles = 2;
+    end
+    setup_keys();
+
+    // eight pages of one set: the same VPN[6:0], each in its own directory entry
+    for (int k = 0; k < 8; k++) begin
+      int index;
+      index = 'h08 + 32 * k;
+      write_dir(index, dir_entry(1'b1, region, 9'(144 + k)));
+      leaf_index[k] = 4 * (144 + k) + 1;
+      write_leaf(leaf_index[k], secded_encode(leaf_data(1'b1, 28'($urandom), 3'b111, 4'($urandom))));
+      set_pages.push_back(page(index, 1));
+    end
+    map_group('h90, 152, 1'b0);
+    for (int low = 0; low < 4; low++) begin
+      hot.push_back(page('h90, low));
+    end
+    commit_views();
+    repeat (64) begin
+      unmapped.push_back(unmapped_page());
+    end
+
+    // new mappings under traffic into one set
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < 1500; i++) begin
+        stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 5)),
+                                                $urandom_range(0, 9) < 7 ? pick(set_pages) : pick(hot),
+                                                KEY_GOOD, 4'($urandom)), 0));
+      end
+    end
+    fork
+      begin
+        for (int i = 0; i < 6; i++) begin
+          int k;
+          k = $urandom_range(0, 7);
+          write_leaf(leaf_index[k], secded_encode(leaf_data(1'b1, 28'($urandom), 3'($urandom_range(1, 7)),
+                                                            4'($urandom))));
+          invalidate_all();
+          wait_edges($urandom_range(20, 100));
+        end
+      end
+      begin
+        wait_lanes_sent(20000);
+      end
+    join
+    drain(6000);
+
+    // a fill's cache write still waiting under full-rate traffic when its page is remapped and invalidated
+    feed_pages[0] = hot;
+    feed_flows[0] = 6;
+    start_feeders(4'b0001);
+    for (int i = 0; i < 4; i++) begin
+      logic [35:0] target;
+      logic [63:0] word;
+      target = set_pages[i];
+      invalidate(0);
+      word = secded_encode(leaf_data(1'b1, 28'($urandom), 3'b111, 4'($urandom)));
+      reg_write(LEAF_BASE + 16'(2 * leaf_index[i]), word[31:0]);
+
+      // other fills first, so that the target's cache write may queue behind theirs
+      for (int k = 0; k < 8; k++) begin
+        if (k != i) begin
+          stimulus[0].push_front(item(make_request(0, flow_of(0, 10 + k), set_pages[k], KEY_GOOD, 4'($urandom)),
+                                      0));
+        end
+      end
+      wait_edges(40);
+      stimulus[0].push_front(item(make_request(0, flow_of(0, 7), target, KEY_GOOD, 4'($urandom)), 0));
+      feed_pages[0].push_back(target);
+      feed_pages[0].push_back(target);
+      wait_edges(pre_cycles);
+      reg_write(LEAF_BASE + 16'(2 * leaf_index[i] + 1), word[63:32]);
+      invalidate(0);
+      wait_edges(300);
+      feed_pages[0] = hot;
+    end
+    stop_feeders();
+    drain(4000);
+
+    // an invalidation while the walk is outstanding, then new pages that may reuse its slot
+    for (int l = 1; l < 4; l++) begin
+      feed_pages[l] = unmapped;
+      feed_flows[l] = 3;
+    end
+    start_feeders(4'b1110);
+    for (int i = 4; i < 8; i++) begin
+      logic [63:0] word;
+      invalidate(0);
+      word = secded_encode(leaf_data(1'b1, 28'($urandom), 3'b111, 4'($urandom)));
+      reg_write(LEAF_BASE + 16'(2 * leaf_index[i]), word[31:0]);
+      stimulus[0].push_back(item(make_request(0, flow_of(0, 8), set_pages[i], KEY_GOOD, 4'($urandom)), 0));
+      wait_edges(pre_cycles);
+      reg_write(LEAF_BASE + 16'(2 * leaf_index[i] + 1), word[63:32]);
+      fork
+        invalidate(0);
+        begin
+          for (int j = 0; j < 8; j++) begin
+            if (j != i) begin
+              stimulus[0].push_back(item(make_request(0, flow_of(0, 10 + j), set_pages[j], KEY_GOOD,
+                                                      4'($urandom)), 0));
+            end
+          end
+          foreach (hot[j]) begin
+            stimulus[0].push_back(item(make_request(0, flow_of(0, 20 + j), hot[j], KEY_GOOD, 4'($urandom)), 0));
+          end
+        end
+      join
+      wait_lane_empty(0, 6000);
+    end
+    stop_feeders();
+    drain(4000);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // ring: every register kind, immediate answers, SEC-DED through the ring, counters, RESET
+
+  task automatic test_ring();
+    logic [63:0] entry;
+    logic [31:0] data;
+    bit          answered;
+    logic [1:0]  status;
+    bit          immediate;
+    logic [15:0] bad [$];
+    logic [63:0] good [4];
+    logic [63:0] stored [4];
+    logic [35:0] mapped[$];
+    ring_pass_percent = 25;
+    setup_keys();
+
+    // directory, leaf and key entries read back as written
+    entry = {$urandom, $urandom};
+    entry[63] = 1'b0;
+    write_dir('h33, entry);
+    reg_check(16'(2 * 'h33), entry[31:0], "directory entry 0x33, low half");
+    reg_check(16'(2 * 'h33 + 1), entry[63:32], "directory entry 0x33, high half");
+    entry = {$urandom, $urandom};
+    write_leaf(777, entry);
+    reg_check(LEAF_BASE + 16'(2 * 777), entry[31:0], "leaf entry 777, low half");
+    reg_check(LEAF_BASE + 16'(2 * 777 + 1), entry[63:32], "leaf entry 777, high half");
+    for (int s = 0; s < 4; s++) begin
+      logic [27:0] key;
+      key = 28'($urandom);
+      write_key(s, 20 + s, key);
+      reg_check(slice_address(s, 20 + s), {4'd0, key}, $sformatf("key entry %0d of slice %0d", 20 + s, s));
+    end
+
+    // counters after reset, then writes clear them
+    reg_check(CORRECTED_ERRORS, 0, "corrected errors after reset");
+    reg_check(UNCORRECTABLE_ERRORS, 0, "uncorrectable errors after reset");
+    for (int s = 0; s < 4; s++) begin
+      for (int offset = HITS; offset <= FAULTS; offset++) begin
+        reg_check(slice_address(s, offset), 0, $sformatf("counter %03h of slice %0d after reset", offset, s));
+      end
+      reg_check(slice_address(s, OCCUPANCY), 0, $sformatf("occupancy of slice %0d when idle", s));
+    end
+    reg_write(CORRECTED_ERRORS, $urandom);
+    reg_write(UNCORRECTABLE_ERRORS, $urandom);
+    clear_slice_counters(3);
+
+    // accesses that the core rejects
+    invalidate(2);
+    reg_read(slice_address(2, INVALIDATE), data, RING_ERROR);
+    reg_write(slice_address(2, OCCUPANCY), $urandom, RING_ERROR);
+
+    // addresses outside the map are answered at once
+    bad = '{16'h0200, 16'h0FFF, 16'h2002, 16'h3000, 16'h4040, 16'h40FF, 16'h4106, 16'h4FFF, 16'h7106, 16'h8000,
+            16'h8100, 16'hFFFF};
+    foreach (bad[i]) begin
+      ring_access(i % 2 ? KIND_WRITE : KIND_READ, bad[i], $urandom, 400, answered, status, data, immediate);
+      if (!answered || status != RING_ERROR || !immediate) begin
+        fail($sformatf("ring: access to %04h answered %0d, status %0d, at once %0d; expected ERROR at once", bad[i],
+                       answered, status, immediate));
+      end
+    end
+
+    // a second access while one is held gets BUSY
+    fork
+      begin
+        reg_check(16'(2 * 'h33), dir_actual['h33][31:0], "directory entry 0x33 with a second access behind");
+      end
+      begin
+        bit          second_answered;
+        logic [1:0]  second_status;
+        logic [31:0] second_data;
+        bit          second_immediate;
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        ring_access(KIND_READ, slice_address(1, 21), 32'd0, 400, second_answered, second_status, second_data,
+                    second_immediate);
+        if (!second_answered || second_status != RING_BUSY || !second_immediate) begin
+          fail($sformatf("ring: second access answered %0d, status %0d, at once %0d; expected BUSY at once",
+                         second_answered, second_status, second_immediate));
+        end
+      end
+    join
+
+    // SEC-DED: single errors in a data bit, a check bit and the parity bit, then a double error
+    write_dir('hA0, dir_entry(1'b1, region, 9'd160));
+    for (int i = 0; i < 4; i++) begin
+      good[i] = secded_encode(leaf_data(1'b1, 28'($urandom), 3'b111, 4'($urandom)));
+      stored[i] = good[i];
+    end
+    stored[0][10] = ~stored[0][10];
+    stored[1][59] = ~stored[1][59];
+    stored[2][63] = ~stored[2][63];
+    stored[3][5] = ~stored[3][5];
+    stored[3][40] = ~stored[3][40];
+    for (int i = 0; i < 4; i++) begin
+      write_leaf(640 + i, stored[i]);
+    end
+    commit_views();
+    clear_slice_counters(0);
+    for (int i = 0; i < 3; i++) begin
+      stimulus[0].push_back(item(make_request(0, flow_of(0, i), page('hA0, i), KEY_GOOD, 4'b0000), 0));
+      drain(2000);
+      reg_check(CORRECTED_ERRORS, i + 1, "corrected errors");
+    end
+    stimulus[0].push_back(item(make_request(0, flow_of(0, 3), page('hA0, 0), KEY_GOOD, 4'b0000), 0));
+    drain(2000);
+    reg_check(CORRECTED_ERRORS, 3, "corrected errors after a hit on a corrected page");
+    for (int i = 0; i < 2; i++) begin
+      stimulus[0].push_back(item(make_request(0, flow_of(0, 4), page('hA0, 3), KEY_GOOD, 4'b0000), 0));
+      drain(2000);
+      reg_check(UNCORRECTABLE_ERRORS, i + 1, "uncorrectable errors");
+    end
+    reg_check(slice_address(0, WALKS), 5, "walks of slice 0 with a double error walked twice");
+    reg_check(LEAF_BASE + 16'(2 * 643), stored[3][31:0], "raw leaf entry 643, low half");
+    reg_check(LEAF_BASE + 16'(2 * 643 + 1), stored[3][63:32], "raw leaf entry 643, high half");
+
+    // the error fill was never cached and its slot has freed, so the next walk reads the new entry
+    write_leaf(643, good[3]);
+    commit_views();
+    stimulus[0].push_back(item(make_request(0, flow_of(0, 5), page('hA0, 3), KEY_GOOD, 4'b0000), 0));
+    drain(2000);
+    reg_check(slice_address(0, WALKS), 6, "walks of slice 0 after the entry was repaired");
+    reg_check(UNCORRECTABLE_ERRORS, 2, "uncorrectable errors after the entry was repaired");
+
+    // counters of one slice for a known sequence
+    map_group('hB0, 176, 1'b0);
+    for (int low = 0; low < 4; low++) begin
+      mapped.push_back(page('hB0, low));
+    end
+    invalidate_all();
+    clear_slice_counters(1);
+    for (int i = 0; i < 3; i++) begin
+      stimulus[1].push_back(item(make_request(1, flow_of(1, i), mapped[i], KEY_GOOD, 4'b0000), 0));
+      drain(2000);
+    end
+    wait_edges(100);
+    for (int i = 0; i < 5; i++) begin
+      stimulus[1].push_back(item(make_request(1, flow_of(1, 5 + i), mapped[i % 3], KEY_GOOD, 4'b0000), 0));
+    end
+    stimulus[1].push_back(item(make_request(1, flow_of(1, 11), mapped[0], KEY_BAD_TAG, 4'b0000), 2));
+    stimulus[1].push_back(item(make_request(1, flow_of(1, 12), mapped[1], KEY_INVALID, 4'b0000), 2));
+    drain(2000);
+    reg_check(slice_address(1, HITS), 5, "hits of slice 1");
+    reg_check(slice_address(1, WALKS), 3, "walks of slice 1");
+    reg_check(slice_address(1, REPLAYS), 3, "replays of slice 1");
+    reg_check(slice_address(1, FAULTS), 2, "faults of slice 1");
+
+    // a long access under traffic, and BUSY while it is held
+    feed_pages[0] = mapped;
+    repeat (8) begin
+      feed_pages[0].push_back(unmapped_page());
+    end
+    start_feeders(4'b0001);
+    wait_edges(100);
+    fork
+      invalidate(0);
+      begin
+        bit          second_answered;
+        logic [1:0]  second_status;
+        logic [31:0] second_data;
+        bit          second_immediate;
+        repeat (3) @(posedge ring_clk);
+        ring_access(KIND_WRITE, slice_address(3, 30), 32'd5, 400, second_answered, second_status, second_data,
+                    second_immediate);
+        if (!second_answered || second_status != RING_BUSY || !second_immediate) begin
+          fail($sformatf("ring: access during an invalidation answered %0d, status %0d, at once %0d; expected BUSY",
+                         second_answered, second_status, second_immediate));
+        end
+      end
+    join
+    stop_feeders();
+    drain(4000);
+
+    // RESET while the core is held in reset
+    core_rst_n = 1'b0;
+    #150;
+    ring_access(KIND_READ, 16'(2 * 'h33), 32'd0, 400, answered, status, data, immediate);
+    if (!answered || status != RING_RESET || !immediate) begin
+      fail($sformatf("ring: read during core reset answered %0d, status %0d, at once %0d; expected RESET at once",
+                     answered, status, immediate));
+    end
+    ring_access(KIND_WRITE, slice_address(2, 7), 32'd9, 400, answered, status, data, immediate);
+    if (!answered || status != RING_RESET || !immediate) begin
+      fail($sformatf("ring: write during core reset answered %0d, status %0d, at once %0d; expected RESET at once",
+                     answered, status, immediate));
+    end
+    #100;
+    core_rst_n = 1'b1;
+    wait_edges(30);
+    wait_ring_usable(400);
+    reg_check(slice_address(1, HITS), 0, "hits of slice 1 after core reset");
+    reg_check(CORRECTED_ERRORS, 0, "corrected errors after core reset");
+    setup_keys();
+    stimulus[1].push_back(item(make_request(1, flow_of(1, 1), mapped[0], KEY_GOOD, 4'b0000), 0));
+    drain(2000);
+  endtask
+
+  // repeats a harmless read until the node answers OK
+  task automatic wait_ring_usable(int limit);
+    bit          answered;
+    logic [1:0]  status;
+    logic [31:0] data;
+    bit          immediate;
+    int          tries;
+    for (tries = 0; tries < limit; tries++) begin
+      ring_access(KIND_READ, CORRECTED_ERRORS, 32'd0, 100, answered, status, data, immediate);
+      if (answered && status == RING_OK) begin
+        break;
+      end
+    end
+    if (tries == limit) begin
+      fail("ring: no access answered OK after a reset");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // reset: each reset alone and both together, at the minimum length, across an access in flight
+
+  int key_pick_max;
+  int flight_outcome [4];
+  int first_outcome [5];
+
+  task automatic reset_case(int kind, realtime offset, int operation, ref logic [63:0] dir_value);
+    bit          answered;
+    logic [1:0]  status;
+    logic [31:0] data;
+    bit          immediate;
+    realtime     asserted;
+    realtime     released;
+    logic [63:0] scratch;
+    bit          core_part;
+    bit          ring_part;
+    core_part = kind != 1;
+    ring_part = kind != 0;
+    asserted = 0;
+    fork
+      begin
+        case (operation)
+          0: ring_access(KIND_WRITE, slice_address(0, 63), $urandom, core_part && !ring_part ? 600 : 30, answered,
+                         status, data, immediate);
+          1: ring_access(KIND_READ, 16'(2 * 'hFE), 32'd0, core_part && !ring_part ? 600 : 30, answered, status,
+                         data, immediate);
+          2: ring_access(KIND_READ, 16'(2 * 'hFE + 1), 32'd0, core_part && !ring_part ? 600 : 30, answered, status,
+                         data, immediate);
+          default: ring_access(KIND_WRITE, 16'(2 * 'hFC + 1), $urandom, core_part && !ring_part ? 600 : 30, answered,
+                               status, data, immediate);
+        endcase
+      end
+      begin
+        #(offset);
+        asserted = $realtime;
+        if (core_part) begin
+          core_rst_n = 1'b0;
+        end
+        if (ring_part) begin
+          ring_rst_n = 1'b0;
+        end
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        released = $realtime;
+      end
+    join
+
+    // the access in flight
+    flight_outcome[answered ? int'(status) : 2]++;
+    if (answered) begin
+      if (ring_part && response_time[ring_next_tag - 8'd1] > asserted + 30.0) begin
+        fail($sformatf("ring: access answered at %0.1f ns, after the ring reset of %0.1f ns acted",
+                       response_time[ring_next_tag - 8'd1], asserted));
+      end
+      if (status == RING_OK && (operation == 1 || operation == 2)) begin
+        if (data != (operation == 1 ? dir_value[31:0] : dir_value[63:32])) begin
+          fail($sformatf("ring: read of directory entry 0xFE across a reset returned %h", data));
+        end
+      end
+      if (!(status == RING_OK || (status == RING_RESET && core_part))) begin
+        fail($sformatf("ring: access across a reset answered with status %0d", status));
+      end
+    end else if (!ring_part) begin
+      fail("ring: access in flight across a core reset got no answer");
+    end
+
+    // an access in the first ring cycle after the reset, repeated until it is taken
+    scratch = {$urandom, $urandom};
+    scratch[63] = 1'b0;
+    begin
+      int tries;
+      bit taken;
+      taken = 1'b0;
+      for (tries = 0; tries < 40 && !taken; tries++) begin
+        realtime sent;
+        sent = $realtime;
+        ring_access(KIND_WRITE, 16'(2 * 'hFD), scratch[31:0], 30, answered, status, data, immediate);
+        if (tries == 0) begin
+          first_outcome[answered ? int'(status) : 4]++;
+        end
+        if (answered && status == RING_OK) begin
+          taken = 1'b1;
+        end else if (!answered && !(ring_part && sent < released + 30.0)) begin
+          fail($sformatf("ring: access sent %0.1f ns after the reset ended got no answer", sent - released));
+        end else if (answered && status == RING_RESET && !(core_part && sent < released + 200.0)) begin
+          fail($sformatf("ring: access sent %0.1f ns after the core reset ended answered RESET", sent - released));
+        end else if (answered && status == RING_ERROR) begin
+          fail("ring: access after a reset answered ERROR");
+        end
+      end
+      if (!taken) begin
+        fail("ring: no access taken after a reset");
+      end
+    end
+    staged_low = scratch[31:0];
+    reg_write(16'(2 * 'hFD + 1), scratch[63:32]);
+    reg_check(16'(2 * 'hFD), scratch[31:0], "directory entry 0xFD after a reset, low half");
+    reg_check(16'(2 * 'hFD + 1), scratch[63:32], "directory entry 0xFD after a reset, high half");
+  endtask
+
+  task automatic test_reset();
+    logic [35:0] pages[$];
+    logic [63:0] dir_value;
+    int          steps;
+    realtime     step;
+    if (!$value$plusargs("reset_steps=%d", steps)) begin
+      steps = 12;
+    end
+    step = 5.3;
+    ring_pass_percent = 10;
+    key_pick_max = 0;
+    for (int i = 0; i < 5; i++) begin
+      first_outcome[i] = 0;
+      flight_outcome[i % 4] = 0;
+    end
+    setup_keys();
+    map_group('hC0, 192, 1'b0);
+    dir_value = dir_entry(1'b0, region, 9'd0);
+    write_dir('hFE, dir_value);
+    commit_views();
+    for (int low = 0; low < 4; low++) begin
+      pages.push_back(page('hC0, low));
+    end
+    pages.push_back(unmapped_page());
+    pages.push_back(unmapped_page());
+    for (int l = 0; l < 4; l++) begin
+      feed_pages[l] = pages;
+      feed_flows[l] = 4;
+      feed_fault_percent[l] = 5;
+      feed_gap_max[l] = l;
+    end
+    start_feeders(4'b1111);
+    wait_edges(200);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int i = 0; i < steps; i++) begin
+        reset_case(kind, step * i, i % 4, dir_value);
+        if (kind != 1) begin
+          for (int l = 0; l < 4; l++) begin
+            if (first_accept_after_reset[l] < 0) begin
+              fail($sformatf("lane %0d: no request accepted after the core reset", l));
+            end
+          end
+        end
+        if (kind != 1 && i % 3 == 2) begin
+          for (int s = 0; s < 4; s++) begin
+            write_key(s, 0, key_entry(1'b1, 12'($urandom), 3'b111, 12'($urandom)));
+          end
+          write_dir('hC0, dir_entry(1'b1, region, 9'd192));
+          wait_edges(100);
+        end
+      end
+    end
+    stop_feeders();
+    drain(4000);
+    $display("reset: %0d core resets; access in flight answered OK %0d, RESET %0d, none %0d", core_resets,
+             flight_outcome[0], flight_outcome[3], flight_outcome[2]);
+    $display("reset: access in the first ring cycle after release answered OK %0d, BUSY %0d, RESET %0d, none %0d",
+             first_outcome[0], first_outcome[1], first_outcome[3], first_outcome[4]);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // random: random tables, traffic and table changes from the seed
+
+  task automatic test_random();
+    logic [35:0] pages[$];
+    int          cycles;
+    bit          done;
+    if (!$value$plusargs("cycles=%d", cycles)) begin
+      cycles = 5000;
+    end
+    setup_keys();
+    for (int s = 0; s < 4; s++) begin
+      write_key(s, 3, key_entry(1'b1, 12'($urandom), 3'($urandom), 12'($urandom)));
+    end
+    for (int g = 0; g < 12; g++) begin
+      int row;
+      row = 208 + g;
+      write_dir('hD0 + g, dir_entry(g != 11, g == 10 ? region ^ 26'd1 : region, 9'(row)));
+      for (int low = 0; low < 4; low++) begin
+        write_leaf(4 * row + low, random_leaf());
+        pages.push_back(page('hD0 + g, low));
+      end
+    end
+    commit_views();
+    repeat (6) begin
+      pages.push_back(unmapped_page());
+    end
+    for (int l = 0; l < 4; l++) begin
+      feed_pages[l] = pages;
+      feed_flows[l] = 6;
+      feed_fault_percent[l] = 8;
+      feed_gap_max[l] = $urandom_range(0, 6);
+    end
+    ring_pass_percent = 10;
+    start_feeders(4'b1111);
+    done = 1'b0;
+    fork
+      begin
+        wait_edges(cycles);
+        done = 1'b1;
+      end
+      begin
+        while (!done) begin
+          random_table_change(pages);
+          wait_edges($urandom_range(0, 150));
+        end
+      end
+    join
+    stop_feeders();
+    drain(8000);
+  endtask
+
+  function automatic logic [63:0] random_leaf();
+    logic [63:0] word;
+    int          pick;
+    word = secded_encode(leaf_data($urandom_range(0, 9) != 0, 28'($urandom), 3'($urandom_range(1, 7)),
+                                   4'($urandom)));
+    pick = $urandom_range(0, 99);
+    if (pick < 8) begin
+      int position;
+      position = $urandom_range(0, 63);
+      word[position] ^= 1'b1;
+    end else if (pick < 12) begin
+      int first;
+      int second;
+      first = $urandom_range(0, 63);
+      second = (first + $urandom_range(1, 63)) % 64;
+      word[first] ^= 1'b1;
+      word[second] ^= 1'b1;
+    end
+    return word;
+  endfunction
+
+  task automatic random_table_change(ref logic [35:0] pages[$]);
+    logic [31:0] data;
+    case ($urandom_range(0, 7))
+      0, 1: begin
+        int          s;
+        int          k;
+        logic [27:0] entry;
+        s = $urandom_range(0, 3);
+        k = $urandom_range(0, 4);
+        entry = key_actual[s][k];
+        entry[14:12] = 3'($urandom);
+        if ($urandom_range(0, 3) == 0) begin
+          entry[27] = ~entry[27];
+        end
+        write_key(s, k, entry);
+      end
+      2: begin
+        write_leaf(4 * (208 + $urandom_range(0, 9)) + $urandom_range(0, 3), random_leaf());
+        invalidate_all();
+      end
+      3: begin
+        int index;
+        index = $urandom_range(0, 9);
+        write_dir('hD0 + index, dir_entry($urandom_range(0, 5) != 0, region, 9'(208 + $urandom_range(0, 9))));
+        invalidate_all();
+      end
+      4: invalidate($urandom_range(0, 3));
+      5: reg_read(slice_address($urandom_range(0, 3), $urandom_range(HITS, OCCUPANCY)), data);
+      6: reg_read($urandom_range(0, 1) ? CORRECTED_ERRORS : UNCORRECTABLE_ERRORS, data);
+      default: begin
+        bit         answered;
+        logic [1:0] status;
+        bit         immediate;
+        ring_access(KIND_READ, 16'h3000 + 16'($urandom_range(0, 4095)), 32'd0, 400, answered, status, data,
+                    immediate);
+        if (!answered || status != RING_ERROR) begin
+          fail("ring: access outside the map not answered with ERROR");
+        end
+      end
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    realtime limit;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("watchdog_us=%f", limit)) begin
+      limit = 400.0;
+    end
+    fork
+      begin
+        #(limit * 1000.0);
+        fail("watchdog: the run did not finish");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+  end
+
+  initial begin
+    int value;
+    init_state();
+    if (!$value$plusargs("seed=%d", value)) begin
+      value = 1;
+    end
+    void'($urandom(value));
+    key_pick_max = 3;
+    region = 26'($urandom);
+    self_test();
+    power_up();
+    $display("test %s, seed %0d", test_name, value);
+    case (test_name)
+      "workload": test_workload();
+      "replay": test_replay();
+      "recover": test_recover();
+      "stride": test_stride();
+      "queue": test_queue();
+      "tableops": test_tableops();
+      "invalidate": test_invalidate();
+      "ring": test_ring();
+      "reset": test_reset();
+      "random": test_random();
+      default: fail($sformatf("bench: no test named %s", test_name));
+    endcase
+    drain(10000);
+    $display("accepted %0d %0d %0d %0d, delivered %0d %0d %0d %0d, %0d flits passed", accepted_count[0],
+             accepted_count[1], accepted_count[2], accepted_count[3], delivered_count[0], delivered_count[1],
+             delivered_count[2], delivered_count[3], pass_flits);
+    finish_run();
+  end
+
+endmodule

@@ -64,6 +64,12 @@ synth: $(foreach level,$(LEVEL),synth-$(level))
 # place and route, views and the checks of placed designs
 -include flow/pnr.mk
 
+# clock tree, routing, final database and hand-off views
+-include flow/route.mk
+
+# the project's own checks of the final layouts
+-include scripts/own/checks.mk
+
 # Murphi models, outside CI
 -include murphi/model.mk
 

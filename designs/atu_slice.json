@@ -11,10 +11,10 @@
               "rtl/lib/fakeram7_256x256.sv", "rtl/top/*.sv", "tb/atu_neighbor_agent.sv", "tb/atu_top_tb.sv"],
     "instance": "dut.u_slice0",
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/secded_vectors.hex", "tests/cases/replay_tables.hex", "tests/cases/replay_requests.hex"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=replay", "+test=recover", "+test=stride", "+test=queue",
-                 "+test=tableops", "+test=invalidate", "+test=ring", "+test=reset", "+test=random"]
+                 "+test=tableops", "+test=invalidate", "+test=ring", "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/atu_model.py",

@@ -32,11 +32,12 @@ Levels and memories
    * - ``atu_top``
      - 1
      - 1 fakeram_256x64 (directory), 2 fakeram7_256x256 (leaf table)
-     - 16,000 of its own
+     - 9,000 of its own (16,000 first planned)
      - M1 to M7
      - M8 and M9 mesh
 
-That makes 31 SRAMs and about 116,000 placed cells.
+That makes 31 SRAMs and about 116,000 placed cells as first planned. Synthesis gives about 116,000
+cells in all (four slices of about 26,800 and the top's 9,000), before scan and repair buffers.
 
 The kit's SRAM views are typical only (0.7 V, 25 C). They take 10% more derate each way on top of the
 grade, and every figure that rests on them is an estimate. Each SRAM, clock gate and synchronizer is
@@ -44,10 +45,14 @@ instantiated through a wrapper of our own. The kit ships only black boxes for fa
 fakeram7_128x64, and its register-file model ORs the write data into the word and ignores the mask, so
 we write the simulation models of those three.
 
-The size of a slice is set by ``PAGES``, the number of outstanding pages (page slots) per slice. We plan
-16, and 8 to 24 are accepted. It is set after the first synthesis to bring the slice nearest 25,000
-cells. If the slice is still far off with ``PAGES`` at a bound, the planned size is corrected here, and
-nothing is padded or cut.
+The size of a slice is set by ``PAGES``, the number of outstanding pages (page slots) per slice. We
+planned 16, and 8 to 24 are accepted. It was set after the first synthesis to bring the slice nearest
+25,000 cells. With the flow's delay mapping the slice came to 32,744 cells at 16 pages and 26,805 at 8
+(24,941 without buffers and ties), so ``PAGES`` is 8. The slice is then 7% over the planned size at the
+lower bound, which we accept rather than cut function. The top's own logic came to 8,960 cells against
+16,000 planned, because the walker and the ring node need fewer flops than first estimated, so the
+planned size of the top is corrected to 9,000. Both runs are recorded in the first synthesis record
+of the run records.
 
 Slice
 -----

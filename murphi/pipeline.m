@@ -1,4 +1,4 @@
--- Slice pipeline, one rule firing per core_clk cycle
+-- Slice pipeline, cycle by cycle
 
 const
   FLOWS: 2;
@@ -13,7 +13,7 @@ const
   FAILED_FILLS: false;
   KEY_WRITES: false;
 
-  -- rule changes that the model found necessary; false gives the rule as first written
+  -- rule changes that the model found necessary, false for the rules as first written
   READY_COUNTS_ADMITTED: true;
   SAME_CYCLE_FILL_IS_STALE: true;
 
@@ -102,6 +102,13 @@ type
     content: Copy;
   end;
 
+  -- a pending op in the lane that waits for S1, oldest first
+  Op: record
+    kind: OpKind;
+    slot: Slot;
+    entry: Entry;
+  end;
+
   FillInput: enum { NO_FILL, FILL_OK, FILL_FAILED };
   RingInput: enum { NO_ACCESS, KEY_ACCESS, INVALIDATE_ACCESS };
   CfgState: enum { CFG_IDLE, CFG_PENDING, CFG_ISSUED, CFG_DRAINING };
@@ -111,6 +118,8 @@ var
   s1: Stage;
   s2: Stage;
   ready: boolean;
+  ops: array [0..2 * SLOTS] of Op;
+  op_count: 0..2 * SLOTS + 1;
   wait: 0..BOUND;
   queue: array [Entry] of QueueEntry;
   slots: array [Slot] of PageSlot;
@@ -180,11 +189,22 @@ begin
   return slots[s].state != FREE & slots[s].page = p;
 end;
 
-function op_pending(): boolean;
+-- op lane
+
+procedure op_push(kind: OpKind);
 begin
-  return cfg = CFG_PENDING
-    | exists s: Slot do slots[s].write = WRITE_PENDING endexists
-    | exists e: Entry do queue[e].valid & queue[e].relook = RELOOK_PENDING endexists;
+  undefine ops[op_count];
+  ops[op_count].kind := kind;
+  op_count := op_count + 1;
+end;
+
+procedure op_remove(i: 0..2 * SLOTS);
+begin
+  for j: 0..2 * SLOTS - 1 do
+    if j >= i & j + 1 < op_count then ops[j] := ops[j + 1]; endif;
+  endfor;
+  op_count := op_count - 1;
+  undefine ops[op_count];
 end;
 
 
@@ -314,13 +334,11 @@ end;
 
 -- one clock edge
 
-procedure clock(send: boolean; var rf: Flow; var rp: Page; rkey: boolean;
-                fill: FillInput; ring: RingInput; var ring_page: Page);
+procedure clock(send: boolean; var rf: Flow; var rp: Page; rkey: boolean; fill: FillInput);
 var
   pick: boolean; pick_entry: Entry; found: boolean;
   pick_request: Request; pick_copy: Copy; pick_slot: Slot;
-  top: OpKind; top_slot: Slot; top_entry: Entry;
-  issue: OpKind; forced: boolean; displace: boolean;
+  issue: OpKind; issue_index: 0..2 * SLOTS; issue_op: Op; forced: boolean; displace: boolean;
   relookup_in_s3: boolean;
 
   -- S3 outcome
@@ -337,14 +355,13 @@ var
 
   -- fill
   fill_slot: Slot; fill_copy: Copy; was_stale: boolean;
-  old_state: SlotState; old_waiters: Count;
 
   pending_before: boolean; new_entry: Entry; way: Way; next_s1: Stage;
-  n: Count; free_entries: Count; valid_before: array [Way] of boolean; issue_copy: Copy;
+  n: Count; in_use: Count; valid_before: array [Way] of boolean; issue_copy: Copy;
 begin
-  pending_before := op_pending();
+  pending_before := op_count > 0;
   n := requests_in_flight();
-  free_entries := ENTRIES - used();
+  in_use := used();
   for w: Way do valid_before[w] := cache[w].valid; endfor;
 
   -- replay pick: the oldest flow head that is ordered or waits on a filled slot
@@ -371,49 +388,29 @@ begin
     endif;
   endif;
 
-  -- op lane: relookups first, then cache writes, then the ring access
-  top := NO_OP;
-  for e: Entry do
-    if top = NO_OP & queue[e].valid then
-      if queue[e].relook = RELOOK_PENDING then
-        top := OP_RELOOKUP;
-        top_entry := e;
-      endif;
-    endif;
-  endfor;
-  for s: Slot do
-    if top = NO_OP & slots[s].write = WRITE_PENDING then
-      top := OP_CACHE_WRITE;
-      top_slot := s;
-    endif;
-  endfor;
-  if top = NO_OP & cfg = CFG_PENDING then
-    top := (cfg_kind = KEY_ACCESS) ? OP_KEY_WRITE : OP_INVALIDATE;
-  endif;
-
-  forced := top != NO_OP & s0.has_request & wait = BOUND;
+  -- op lane: the oldest op takes an idle S1. A relookup also needs the read port, which a replay
+  -- normally has, so a younger op may go first.
   issue := NO_OP;
+  forced := op_count > 0 & s0.has_request & wait = BOUND;
   if forced then
-    issue := top;
+    issue_index := 0;
+    issue := ops[0].kind;
     if issue = OP_RELOOKUP then pick := false; endif;
-  elsif !s0.has_request & top != NO_OP then
-    -- an idle S1 goes to the first op that can use it; a relookup also needs the read port
-    if top != OP_RELOOKUP | !pick then
-      issue := top;
-    else
-      for s: Slot do
-        if issue = NO_OP & slots[s].write = WRITE_PENDING then
-          issue := OP_CACHE_WRITE;
-          top_slot := s;
+  elsif !s0.has_request then
+    for i: 0..2 * SLOTS do
+      if issue = NO_OP & i < op_count then
+        if ops[i].kind != OP_RELOOKUP | !pick then
+          issue_index := i;
+          issue := ops[i].kind;
         endif;
-      endfor;
-      if issue = NO_OP & cfg = CFG_PENDING then
-        issue := (cfg_kind = KEY_ACCESS) ? OP_KEY_WRITE : OP_INVALIDATE;
       endif;
-    endif;
+    endfor;
   endif;
   displace := forced;
-  if issue = OP_CACHE_WRITE then issue_copy := slots[top_slot].copy; endif;
+  if issue != NO_OP then
+    issue_op := ops[issue_index];
+    if issue = OP_CACHE_WRITE then issue_copy := slots[issue_op.slot].copy; endif;
+  endif;
 
   -- S3 decision on the S2 register
   out_valid := false;
@@ -572,6 +569,9 @@ begin
     park_copy := out_copy;
     out_valid := false;
   endif;
+  if park_valid then
+    assert used() < ENTRIES "request parked with the queue full";
+  endif;
 
   -- fill from the walker, judged on the slot as it stands before the edge
   if fill != NO_FILL then
@@ -586,7 +586,9 @@ begin
     was_stale := slots[fill_slot].stale | (SAME_CYCLE_FILL_IS_STALE & invalidate);
   endif;
 
-  ---- apply the edge ----
+  -- apply the edge
+
+  if issue != NO_OP then op_remove(issue_index); endif;
 
   -- slots: S3 effects, read against the slots before the edge
   if invalidate then
@@ -594,6 +596,15 @@ begin
       if slots[s].state = WALKING then
         slots[s].stale := true;
       elsif slots[s].state = FILLED then
+        if slots[s].write = WRITE_PENDING then
+          for i: 0..2 * SLOTS do
+            if i < op_count then
+              if ops[i].kind = OP_CACHE_WRITE then
+                if ops[i].slot = s then op_remove(i); endif;
+              endif;
+            endif;
+          endfor;
+        endif;
         slots[s].write := NO_WRITE;
         if slots[s].waiters > 0 then
           slots[s].state := WALKING;
@@ -648,6 +659,10 @@ begin
       slots[fill_slot].copy := fill_copy;
       slots[fill_slot].failed := fill = FILL_FAILED;
       slots[fill_slot].write := (fill = FILL_FAILED) ? NO_WRITE : WRITE_PENDING;
+      if fill = FILL_OK then
+        op_push(OP_CACHE_WRITE);
+        ops[op_count - 1].slot := fill_slot;
+      endif;
     endif;
   endif;
 
@@ -660,7 +675,6 @@ begin
   endif;
 
   if park_valid then
-    assert used() < ENTRIES "request parked with the queue full";
     found := false;
     for e: Entry do
       if !found & !queue[e].valid then
@@ -734,17 +748,17 @@ begin
       if !found then way := replace; endif;
       replace := (way = 0) ? 1 : 0;
       cache[way].content := issue_copy;
-      next_s1.slot := top_slot;
+      next_s1.slot := issue_op.slot;
       next_s1.way := way;
       -- an invalidation in S3 at this edge has already dropped the write
-      if slots[top_slot].write = WRITE_PENDING then
-        slots[top_slot].write := WRITE_ISSUED;
+      if slots[issue_op.slot].write = WRITE_PENDING then
+        slots[issue_op.slot].write := WRITE_ISSUED;
       endif;
     case OP_RELOOKUP:
-      next_s1.entry := top_entry;
-      queue[top_entry].relook := RELOOK_ISSUED;
-      if queue[top_entry].request.key_ok then
-        read_tags(queue[top_entry].request.page, next_s1);
+      next_s1.entry := issue_op.entry;
+      queue[issue_op.entry].relook := RELOOK_ISSUED;
+      if queue[issue_op.entry].request.key_ok then
+        read_tags(queue[issue_op.entry].request.page, next_s1);
       endif;
     else
       cfg := CFG_ISSUED;
@@ -794,6 +808,8 @@ begin
         slots[slot].held := true;
         slots[slot].holder := new_entry;
         queue[new_entry].relook := RELOOK_PENDING;
+        op_push(OP_RELOOKUP);
+        ops[op_count - 1].entry := new_entry;
       endif;
     endif;
   endwhile;
@@ -805,61 +821,6 @@ begin
     endif;
     cfg := CFG_IDLE;
     undefine cfg_kind;
-  endif;
-
-  if ring != NO_ACCESS then
-    assert cfg = CFG_IDLE "ring access while one is outstanding";
-    cfg := CFG_PENDING;
-    cfg_kind := ring;
-    if ring = INVALIDATE_ACCESS then
-      page_pending[ring_page] := true;
-      for w: Way do
-        if !isundefined(cache[w].content.page) then
-          if cache[w].content.page = ring_page & cache[w].content.age < 2 then
-            cache[w].content.age := cache[w].content.age + 1;
-          endif;
-        endif;
-      endfor;
-      for s: Slot do
-        if slots[s].state = FILLED then
-          if slots[s].copy.page = ring_page & slots[s].copy.age < 2 then
-            slots[s].copy.age := slots[s].copy.age + 1;
-          endif;
-        endif;
-      endfor;
-      for i: 0..SLOTS - 1 do
-        if i < walker_count then
-          if walker[i].copy.page = ring_page & walker[i].copy.age < 2 then
-            walker[i].copy.age := walker[i].copy.age + 1;
-          endif;
-        endif;
-      endfor;
-      for e: Entry do
-        if queue[e].valid then
-          if queue[e].state = ORDERED & queue[e].request.key_ok then
-            if queue[e].copy.page = ring_page & queue[e].copy.age < 2 then
-              queue[e].copy.age := queue[e].copy.age + 1;
-            endif;
-          endif;
-        endif;
-      endfor;
-      for w: Way do
-        if !isundefined(s1.tags[w].match) then
-          if s1.tags[w].match then
-            if s1.tags[w].copy.page = ring_page & s1.tags[w].copy.age < 2 then
-              s1.tags[w].copy.age := s1.tags[w].copy.age + 1;
-            endif;
-          endif;
-        endif;
-        if !isundefined(next_s1.tags[w].match) then
-          if next_s1.tags[w].match then
-            if next_s1.tags[w].copy.page = ring_page & next_s1.tags[w].copy.age < 2 then
-              next_s1.tags[w].copy.age := next_s1.tags[w].copy.age + 1;
-            endif;
-          endif;
-        endif;
-      endfor;
-    endif;
   endif;
 
   -- pipeline registers
@@ -876,77 +837,115 @@ begin
     s0.request.ahead := inflight[rf];
     inflight[rf] := inflight[rf] + 1;
   endif;
-  -- ready admits only what the free entries cover, counting the request that the present ready
-  -- admits at this edge as well as the one that the next ready would admit
+  -- ready: the entries in use (less the one picked now), the requests in S0 to S2 and the one that
+  -- the present ready admits must leave a free entry for the one that the next ready admits
   if READY_COUNTS_ADMITTED then
-    ready := free_entries >= n + (ready ? 1 : 0) + 1;
+    ready := in_use - (pick ? 1 : 0) + n + (ready ? 1 : 0) <= ENTRIES - 1;
   else
-    ready := free_entries >= n + 1;
+    ready := in_use - (pick ? 1 : 0) + n <= ENTRIES - 1;
   endif;
 end;
 
 
--- inputs of one cycle: a request, a fill and a ring access
+-- inputs of one cycle: a request and a fill
 
 function fill_allowed(fill: FillInput): boolean;
 begin
   return fill = NO_FILL | (walker_count > 0 & (fill = FILL_OK | FAILED_FILLS));
 end;
 
-function ring_allowed(ring: RingInput): boolean;
-begin
-  return ring = NO_ACCESS | (ring = KEY_ACCESS & KEY_WRITES & cfg = CFG_IDLE);
-end;
-
-ruleset fill: FillInput; ring: RingInput do
+ruleset fill: FillInput do
   rule "cycle"
-    fill_allowed(fill) & ring_allowed(ring)
+    fill_allowed(fill)
   ==>
   var f: Flow; p: Page;
   begin
     undefine f;
     undefine p;
-    clock(false, f, p, false, fill, ring, p);
+    clock(false, f, p, false, fill);
   end;
 
   ruleset f: Flow; p: Page; key_ok: boolean do
     rule "cycle with a request"
-      ready & (key_ok | KEY_FAULTS) & fill_allowed(fill) & ring_allowed(ring)
+      ready & (key_ok | KEY_FAULTS) & fill_allowed(fill)
     ==>
-    var ring_page: Page; rf: Flow; rp: Page;
+    var rf: Flow; rp: Page;
     begin
-      undefine ring_page;
       rf := f;
       rp := p;
-      clock(true, rf, rp, key_ok, fill, ring, ring_page);
+      clock(true, rf, rp, key_ok, fill);
     end;
   end;
 end;
 
--- software rewrites one leaf entry and then invalidates
-ruleset fill: FillInput; q: Page do
-  rule "cycle with an invalidation"
-    fill_allowed(fill) & cfg = CFG_IDLE
-  ==>
-  var f: Flow; p: Page; ring_page: Page;
-  begin
-    undefine f;
-    undefine p;
-    ring_page := q;
-    clock(false, f, p, false, fill, INVALIDATE_ACCESS, ring_page);
-  end;
 
-  ruleset f: Flow; p: Page; key_ok: boolean do
-    rule "cycle with a request and an invalidation"
-      ready & (key_ok | KEY_FAULTS) & fill_allowed(fill) & cfg = CFG_IDLE
-    ==>
-    var ring_page: Page; rf: Flow; rp: Page;
-    begin
-      ring_page := q;
-      rf := f;
-      rp := p;
-      clock(true, rf, rp, key_ok, fill, INVALIDATE_ACCESS, ring_page);
-    end;
+-- ring accesses arrive between edges and wait in the op lane
+
+rule "key write"
+  KEY_WRITES & cfg = CFG_IDLE
+==>
+begin
+  cfg := CFG_PENDING;
+  cfg_kind := KEY_ACCESS;
+  op_push(OP_KEY_WRITE);
+end;
+
+-- software rewrites one leaf entry and then invalidates
+ruleset q: Page do
+  rule "rewrite and invalidate"
+    cfg = CFG_IDLE
+  ==>
+  begin
+    cfg := CFG_PENDING;
+    cfg_kind := INVALIDATE_ACCESS;
+    op_push(OP_INVALIDATE);
+    page_pending[q] := true;
+    for w: Way do
+      if !isundefined(cache[w].content.page) then
+        if cache[w].content.page = q & cache[w].content.age < 2 then
+          cache[w].content.age := cache[w].content.age + 1;
+        endif;
+      endif;
+    endfor;
+    for s: Slot do
+      if slots[s].state = FILLED then
+        if slots[s].copy.page = q & slots[s].copy.age < 2 then
+          slots[s].copy.age := slots[s].copy.age + 1;
+        endif;
+      endif;
+    endfor;
+    for i: 0..SLOTS - 1 do
+      if i < walker_count then
+        if walker[i].copy.page = q & walker[i].copy.age < 2 then
+          walker[i].copy.age := walker[i].copy.age + 1;
+        endif;
+      endif;
+    endfor;
+    for e: Entry do
+      if queue[e].valid then
+        if queue[e].state = ORDERED & queue[e].request.key_ok then
+          if queue[e].copy.page = q & queue[e].copy.age < 2 then
+            queue[e].copy.age := queue[e].copy.age + 1;
+          endif;
+        endif;
+      endif;
+    endfor;
+    for w: Way do
+      if !isundefined(s1.tags[w].match) then
+        if s1.tags[w].match then
+          if s1.tags[w].copy.page = q & s1.tags[w].copy.age < 2 then
+            s1.tags[w].copy.age := s1.tags[w].copy.age + 1;
+          endif;
+        endif;
+      endif;
+      if !isundefined(s2.tags[w].match) then
+        if s2.tags[w].match then
+          if s2.tags[w].copy.page = q & s2.tags[w].copy.age < 2 then
+            s2.tags[w].copy.age := s2.tags[w].copy.age + 1;
+          endif;
+        endif;
+      endif;
+    endfor;
   end;
 end;
 
@@ -957,6 +956,8 @@ begin
   stage_clear(s1);
   stage_clear(s2);
   ready := true;
+  undefine ops;
+  op_count := 0;
   wait := 0;
   for e: Entry do clear_entry(e); endfor;
   for s: Slot do clear_slot(s); endfor;
@@ -1023,6 +1024,24 @@ invariant "one busy slot per page"
   forall s: Slot do forall t: Slot do
     (s != t & slots[s].state != FREE & slots[t].state != FREE) -> slots[s].page != slots[t].page
   endforall endforall;
+
+function pending_ops(): 0..2 * SLOTS + 1;
+var n: 0..2 * SLOTS + 1;
+begin
+  n := (cfg = CFG_PENDING) ? 1 : 0;
+  for s: Slot do
+    if slots[s].write = WRITE_PENDING then n := n + 1; endif;
+  endfor;
+  for e: Entry do
+    if queue[e].valid then
+      if queue[e].relook = RELOOK_PENDING then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+invariant "every pending op is in the lane"
+  op_count = pending_ops();
 
 invariant "one valid way per page"
   !(cache[0].valid & cache[1].valid & cache[0].content.page = cache[1].content.page);

@@ -1,0 +1,90 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Setup figures are at SS with the long-life
+derates and 30 ps of uncertainty; hold is at FF. Area is standard-cell area without taps and fill. A dash
+means that the stage did not produce the figure. Times are UTC on 2026-12-24 and 2026-12-25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 23:41 synthesis, ``PAGES`` = 16
+     - slice
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,993
+     - :doc:`synth_counts`
+   * - 00:31 synthesis, ``PAGES`` = 8
+     - slice
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,353
+     - :doc:`synth_counts`
+   * - 00:03 placement, ``PAGES`` = 16
+     - slice
+     - placement
+     - -19.2 (-103.1 after trial global route)
+     - -1,727
+     - \-
+     - 0
+     - \-
+     - 5,150
+     - :doc:`placement`
+   * - 00:27 placement, ``PAGES`` = 16, scan_en relaxed
+     - slice
+     - placement
+     - +1.3 (-35.8)
+     - 0
+     - \-
+     - 0
+     - \-
+     - 5,260
+     - :doc:`placement`
+   * - 02:38 placement, ``PAGES`` = 8
+     - slice
+     - placement
+     - +1.4 (-41.7)
+     - 0
+     - \-
+     - 0
+     - \-
+     - 4,308
+     - :doc:`placement`
+   * - 00:32 placement, first top
+     - top
+     - placement
+     - -1,476
+     - -8,835
+     - \-
+     - 0
+     - \-
+     - 2,874
+     - :doc:`placement`
+   * - 02:13 placement
+     - top
+     - placement
+     - +2.0 (+5.8)
+     - 0
+     - \-
+     - 0
+     - \-
+     - see record
+     - :doc:`placement`

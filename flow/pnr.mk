@@ -48,14 +48,17 @@ place-$(1): build/$(1)/3_place.odb
 endef
 $(foreach level,$(LEVEL),$(eval $(call pnr_level,$(level))))
 
-# slice abstract for the top, one corner a session
+# slice abstract for the top: the LEF with the slow view, then each other corner in a session of its own
 build/atu_slice/.abstract.sha256: build/atu_slice/$(SLICE_ABSTRACT_STAGE).odb FORCE
 	@$(STAMP) $@ build/atu_slice/.$(word 2,$(subst _, ,$(SLICE_ABSTRACT_STAGE))).sha256 $(call pnr_common,atu_slice) \
 	  $(PNR)/abstract.tcl -t "stage=$(SLICE_ABSTRACT_STAGE)"
 
-build/atu_slice/atu_slice.lef build/atu_slice/atu_slice_ss.lib &: build/atu_slice/.abstract.sha256
-	$(call pnr_env,atu_slice) ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) CORNER=ss \
-	  $(OPENROAD) $(PNR)/abstract.tcl 2>&1 | tee build/atu_slice/abstract_ss.log
+build/atu_slice/atu_slice.lef build/atu_slice/atu_slice_ss.lib build/atu_slice/atu_slice_tt.lib \
+build/atu_slice/atu_slice_ff.lib &: build/atu_slice/.abstract.sha256
+	for corner in ss tt ff; do \
+	  $(call pnr_env,atu_slice) ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) CORNER=$$corner \
+	    $(OPENROAD) $(PNR)/abstract.tcl 2>&1 | tee build/atu_slice/abstract_$$corner.log; \
+	done
 
 abstract-atu_slice: build/atu_slice/atu_slice.lef
 

@@ -11,4 +11,4 @@ read_timing
 estimate_parasitics -placement
 
 write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
-write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level $build_dir/${level}_$::env(CORNER).lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib

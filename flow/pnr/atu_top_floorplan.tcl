@@ -45,8 +45,9 @@ foreach inst [concat $directory $leaves] {
   $inst setPlacementStatus FIRM
 }
 
-# Neighbor bus stage 1 at the column's north end, stage 2 and the ring node at its south end. The
-# regions are inclusive, so other cells may still use the space that the groups leave.
+# Neighbor bus stage 1 at the column's north end, stage 2 and the ring side of the ring node at its
+# south end. The core side stays free, because its cfg_ registers feed all four slices. The regions are
+# inclusive, so other cells may still use the space that the groups leave.
 proc region {name box patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -71,7 +72,7 @@ set column_west [expr {$slice_x + $slice_width + [lindex $macro_halo 0]}]
 region bus_stage1 [list $column_west [expr {$core_north - $end_band}] $core_east $core_north] \
   {u_neighbor_bus.*stage1_* u_neighbor_bus.*u_stage1_gate*}
 region bus_stage2_ring [list $column_west $core_south $core_east [expr {$core_south + $end_band}]] \
-  {nb_out_data* nb_out_valid* u_neighbor_bus.*u_stage2_gate* u_ring_node.* u_ring_core.* u_ring_reset_sync.*}
+  {nb_out_data* nb_out_valid* u_neighbor_bus.*u_stage2_gate* u_ring_node.* u_ring_reset_sync.*}
 
 # Request and translated-request pins stand level with the slice pins that they serve, so each lane
 # runs straight in from the west edge and straight out across the column on M6.

@@ -24,10 +24,12 @@ foreach lef [env_list BLOCK_LEFS] {
   read_lef $lef
 }
 
-# Only the slow corner is loaded here, so every slack in these stages is the SS one.
+# One corner a session, the slow one unless a view of another is written, so every slack in the
+# stages is the SS one.
 source $platform/liberty_suppressions.tcl
 source $::env(GRADE_DIR)/libs.tcl
-foreach lib [concat $grade_libs(slow) $grade_sram_libs [env_list BLOCK_LIBS]] {
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+foreach lib [concat $grade_libs([dict get {ss slow tt typical ff fast} $corner]) $grade_sram_libs [env_list BLOCK_LIBS]] {
   read_liberty $lib
 }
 

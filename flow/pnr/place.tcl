@@ -12,7 +12,23 @@ global_placement {*}$placement_modes -density $place_density -pad_left $cell_pad
 estimate_parasitics -placement
 write_stage 3_1_global_place
 
+# The regions have put their groups in place. Detailed placement keeps every other cell out of a
+# region, which pushed repair buffers away from the bus flops and broke slews, so they go now.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 source $pnr_dir/scan_stitch.tcl
+estimate_parasitics -placement
+
+# One tie cell beside each tied pin, so that no constant net spans the block (the SRAM write masks).
+foreach tie [lsort -unique [lmap inst [insts_of TIE*] {[$inst getMaster] getName}]] {
+  set library [get_name [get_property [lindex [get_lib_cells */$tie] 0] library]]
+  repair_tie_fanout -separation 1 $library/$tie/[expr {[string match TIEHI* $tie] ? "H" : "L"}]
+}
 estimate_parasitics -placement
 
 # port buffers and electrical repair
@@ -23,6 +39,9 @@ estimate_parasitics -placement
 
 # setup repair at SS with the grade's derates
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+
+# repair_timing resizes and rebuffers without regard to slew, so the limits are checked once more.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -6,6 +6,7 @@ set report [open $build_dir/3_place.rpt w]
 # timing at SS
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
+set electrical "[sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $build_dir/3_place_paths.rpt
 
@@ -70,6 +71,7 @@ puts $report [format "%-44s %s" "setup WNS, SS with derates and uncertainty" [fo
 puts $report [format "%-44s %s" "setup TNS" [format "%.1f ps" [expr {$tns * 1e12}]]]
 puts $report [format "%-44s %s" "setup WNS, TNS without scan_en to SE" [format "%.1f ps, %.1f ps" [expr {$wns_logic * 1e12}] [expr {$tns_logic * 1e12}]]]
 puts $report [format "%-44s %s" "setup WNS without scan_en, trial global route" [format "%.1f ps" [expr {$wns_route * 1e12}]]]
+puts $report [format "%-44s %s" "slew, capacitance violations" $electrical]
 puts $report [format "%-44s %s" "global route overflow (trial)" "$overflow in $congested gcells"]
 puts $report [format "%-44s %s" "core area" [format "%.0f um2" $core_area_um2]]
 puts $report [format "%-44s %s" "utilization (cells, taps, macros over core)" [format "%.1f %%" [expr {100 * $used / $core_area_um2}]]]

@@ -11,7 +11,7 @@ specified in :doc:`interface`, and the internal design in :doc:`plan`.
 Block outline and pins
 ----------------------
 
-The outline is planned at about 220 by 330 um (1.5:1), and it is fixed at RTL freeze from the first
+The outline is 240.5 by 360.7 um (1.5:1) at placement, and it is fixed at RTL freeze from the first
 routed slice. The block routes signals on M1 to M7. M8 and M9 carry its power mesh, which expects a bump
 site for each rail on a 50 um pitch. The pins by edge are listed in :doc:`plan`, section Floorplan.
 Requests enter on the west, translations leave on the east with ``core_clk`` at mid-height, the

@@ -401,10 +401,13 @@ areas come from the kit's LEF views:
      - 7
      - 1,737
 
-We expect about 3,400 um2 of standard cells after scan insertion and repair (25,000 cells at about
-0.14 um2 each). That gives (3,400 + 1,737) / 0.53 = 9,700 um2 of core. We start at about 136 by 72 um,
-with the height a whole number of 0.27 um rows. The height comes from the top's outline, below. The
-outline is fixed at RTL freeze from the first routed slice.
+We first expected about 3,400 um2 of standard cells after scan insertion and repair (25,000 cells at
+about 0.14 um2 each), which gave (3,400 + 1,737) / 0.53 = 9,700 um2 of core and about 136 by 72 um.
+Synthesis at ``PAGES`` = 8 gives 3,353 um2 before scan, and scan, taps, the tree and repair add about
+30%. The floorplan script therefore sizes the core from the synthesized cell area, grown by 30%, plus
+the SRAMs, over 53%, at the planned aspect of 136 to 72, with the height a whole number of 0.27 um rows.
+That gives a die of 149.5 by 79.9 um, which placed at 53.3% utilization (placement run of 03:01 UTC).
+The outline is fixed at RTL freeze from the first routed slice.
 
 The lookup logic runs from S0 at the west edge to S4 at the east edge through the middle of the slice.
 The SRAMs stand flush with the north and south core edges. Their pins lie along one side edge on M4, so
@@ -434,20 +437,21 @@ The outline follows from the slice and the channels:
      - sum
      - um
    * - height
-     - 6 + 4 x 72 + 3 x 10 + 6
-     - 330
-   * - width (330 / 1.5)
-     - 6 + 136 + 78
-     - 220
+     - margins + 4 x 79.9 + 3 x 10.8
+     - 360.7
+   * - width (360.7 / 1.5)
+     - 6 + 149.5 + the top's column
+     - 240.5
 
-The channels between slices are 10 um, within the 12 um allowed. They are plain channels and hold no
+The first plan, with slices of 136 by 72 um, gave 220 by 330 um. The channels between slices are
+10.8 um, within the 12 um allowed. They are plain channels and hold no
 cells. Only the scan links between slices and the power straps cross them. The 6 um above ``u_slice0``
 and below ``u_slice3`` keep the slices off the die edge and hold the south edge's pin buffers.
 
 The neighbor bus sets the least width of the column. Its 577 pins (576 data and the valid) on M5, at two
 tracks of 0.048 um each, need 577 x 2 x 0.048 = 55.4 um, so about 56 um of the north edge and the same
 on the south edge, where ``nb_out`` bit i stands straight below ``nb_in`` bit i. The 1.5:1 outline gives
-the column 78 um, which also holds a leaf SRAM (33.25 um wide) and the walker logic beside it.
+the column about 85 um, which also holds a leaf SRAM (33.25 um wide) and the walker logic beside it.
 
 From west to east the column holds:
 

@@ -58,7 +58,7 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - \-
      - 5,260
      - :doc:`placement`
-   * - 02:38 placement, ``PAGES`` = 8
+   * - 03:01 placement, ``PAGES`` = 8
      - slice
      - placement
      - +1.4 (-41.7)
@@ -78,13 +78,13 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - \-
      - 2,874
      - :doc:`placement`
-   * - 02:13 placement
+   * - 03:13 placement
      - top
      - placement
-     - +2.0 (+5.8)
+     - +18.0 (+5.7)
      - 0
      - \-
      - 0
      - \-
-     - see record
+     - top's own cells, see record
      - :doc:`placement`

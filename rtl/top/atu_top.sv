@@ -87,6 +87,10 @@ module atu_top (
   logic [3:0][31:0] cfg_rdata;
   logic [4:0][7:0]  scan_chain;
 
+  // Page slots of each slice: equal to atu_slice's PAGES, so that the walk buffers keep only the
+  // slot bits that a slice drives (the slices are hardened with their default).
+  localparam int PAGES = 8;
+
   // chains 0 to 7 through the slices in turn, chain 8 stitched by the flow
   assign scan_chain[0] = scan_in[7:0];
   assign scan_out[7:0] = scan_chain[4];
@@ -226,7 +230,9 @@ module atu_top (
   logic [31:0] corrected_count;
   logic [31:0] uncorrectable_count;
 
-  atu_walker u_walker (
+  atu_walker #(
+    .PAGES(PAGES)
+  ) u_walker (
     .clk                (core_clk),
     .rst_n              (top_rst_n_q),
     .scan_en            (scan_en),

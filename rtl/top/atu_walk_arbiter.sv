@@ -1,5 +1,8 @@
-// Walk buffers of the four slices and their round-robin pick
-module atu_walk_arbiter (
+// Walk buffers of the four slices and their round-robin pick. A buffer keeps only the slot bits that
+// a slice of PAGES slots drives; the wider upper bits of wk_slot are constant and stay unread.
+module atu_walk_arbiter #(
+  parameter int PAGES = 8
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -22,7 +25,9 @@ module atu_walk_arbiter (
   logic [3:0]       ready_q;
   logic [1:0]       pointer_q;
   logic [3:0][35:0] buffer_vpn;
-  logic [3:0][4:0]  buffer_slot;
+  localparam int SLOT_BITS = (PAGES > 1) ? $clog2(PAGES) : 1;
+
+  logic [3:0][SLOT_BITS-1:0] buffer_slot;
   logic [3:0]       accept;
   logic [3:0]       grant;
   logic [3:0]       full_next;
@@ -35,7 +40,7 @@ module atu_walk_arbiter (
   for (genvar i = 0; i < 4; i++) begin : gen_buffer
     logic        buffer_clk;
     logic [35:0] vpn_q;
-    logic [4:0]  slot_q;
+    logic [SLOT_BITS-1:0] slot_q;
 
     atu_clock_gate u_gate (
       .clk      (clk),
@@ -46,7 +51,7 @@ module atu_walk_arbiter (
 
     always_ff @(posedge buffer_clk) begin
       vpn_q <= wk_vpn[i];
-      slot_q <= wk_slot[i];
+      slot_q <= wk_slot[i][SLOT_BITS-1:0];
     end
 
     assign buffer_vpn[i] = vpn_q;
@@ -68,7 +73,7 @@ module atu_walk_arbiter (
   assign issue_valid = issue_enable & found;
   assign issue_slice = chosen;
   assign issue_vpn = buffer_vpn[chosen];
-  assign issue_slot = buffer_slot[chosen];
+  assign issue_slot = 5'(buffer_slot[chosen]);
 
   for (genvar i = 0; i < 4; i++) begin : gen_grant
     assign grant[i] = issue_valid & (chosen == 2'(i));

@@ -4,7 +4,9 @@
 // register, so every slice gets its fills in walk order. A ring access takes the slot ahead of the
 // walks. A leaf write reads its row in W2 and writes it back merged in W3, so the slot behind it
 // stays empty.
-module atu_walker (
+module atu_walker #(
+  parameter int PAGES = 8
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -96,7 +98,9 @@ module atu_walker (
   // issue: a ring access first, then the walks in turn
   assign table_grant = table_request & ~issue_block_q;
 
-  atu_walk_arbiter u_arbiter (
+  atu_walk_arbiter #(
+    .PAGES(PAGES)
+  ) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),

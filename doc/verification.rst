@@ -39,7 +39,8 @@ Checks that hold in every run:
      - ordering and outcome rules
    * - no more than 34 requests outstanding on a lane (32 queue entries, S4 and a replay read)
      - a request is accepted only when the queue could take it
-   * - ``rq_ready`` high whenever 24 or fewer requests are outstanding
+   * - ``rq_ready`` high whenever 30 or fewer requests were outstanding at the edge before (the queue can then
+       take them and the next one, even if one of them is still counted in S4)
      - ready drops only when the queue is full
    * - ``rq_ready`` and ``tr_valid`` low from the 8th cycle after the core reset pin falls until 3 cycles after
        it rises, and ``rq_ready`` high again within 14 cycles of the release
@@ -56,7 +57,7 @@ Runs
 ----
 
 Table, directory and leaf contents are random per run (from ``+seed``). Times are Verilator wall-clock
-seconds on the RTL, one run at a time.
+seconds on the RTL, one run at a time, about 17 seconds for all eleven.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,7 @@ seconds on the RTL, one run at a time.
        cycles. Prints ``FIGURE translations_per_cycle`` and ``FIGURE hit_latency_cycles`` over a 1,900-cycle
        window, and the window's start and end times for power. Checks the hit and walk counters.
      - R11
-     - 1.6
+     - 1.3
    * - ``+test=replay``
      - Writes the tables of ``tests/cases/replay_tables.hex`` and sends the light, six-flow stream of
        ``tests/cases/replay_requests.hex`` with gaps, checking each result against the model's and the bench's
@@ -78,9 +79,11 @@ seconds on the RTL, one run at a time.
      - R5
      - 1.0
    * - ``+test=recover``
-     - One flow misses at the full input rate while the others hit, then the lane sends only hits and must
-       deliver one translation every cycle within 250 requests. Reports the longest replay wait. A heavier
-       phase (a new page every fourth request, with invalidations) is reported only.
+     - On lanes 0 and 2 one flow (a quarter of the requests, a new page every fourth of them) misses at the
+       full input rate while the others hit. Then the lanes send only hits, and from the 350th of them each must
+       deliver one translation in every one of 200 cycles. Reports the rate while the flow missed and the
+       longest replay wait. A heavier phase (a new page every fourth request, with invalidations) is reported
+       only.
      - R2
      - 1.5
    * - ``+test=stride``
@@ -88,25 +91,27 @@ seconds on the RTL, one run at a time.
        slotless with 16 more misses to those pages behind it, while the other lanes load the walker. Then
        every lane strides.
      - R1
-     - 1.2
+     - 1.1
    * - ``+test=queue``
      - Every lane misses on new pages at full rate until ``rq_ready`` drops, which must happen. Then
        back-to-back misses to new pages with distinct frames, and hits right behind their own flow's miss.
      - R13, R14
-     - 1.0
+     - 0.9
    * - ``+test=tableops``
      - Key writes under full-rate traffic of two flows per lane (each waits for its 64-cycle slot), changing
        permissions and tags. Then key faults mixed into a flow with misses parked: exactly three walks and
        four faults must be counted.
      - R3, R15
-     - 1.2
+     - 1.4
    * - ``+test=invalidate``
      - Eight pages of one cache set under traffic while their leaf entries are rewritten and every slice
-       invalidated. A page remapped and invalidated just after its fill, under full-rate traffic, with new
-       requests to it throughout. An invalidation while the walk is outstanding, followed by new pages that
-       may reuse the slot.
+       invalidated. A page remapped and invalidated 15 to 25 cycles after its walk, under full-rate traffic
+       and behind other fills, so that its cache write may still wait. The new entry is mostly a fault, which
+       is never cached, so only a surviving cache write could bring the old translation back, and sparse
+       requests to the page after the answer look in the cache. An invalidation while the walk is
+       outstanding, followed by new pages that may reuse the slot.
      - R4, R7, R12
-     - 1.7
+     - 2.0
    * - ``+test=ring``
      - Reads and writes of every register kind, counters after reset and after clearing, ERROR for rejected
        and unmapped accesses, BUSY for a second access (also behind an invalidation under traffic), RESET
@@ -114,7 +119,7 @@ seconds on the RTL, one run at a time.
        leaf writes: single errors in a data bit, a check bit and the parity bit are corrected and counted, a
        double error gives ECC_ERROR twice with two walks, and the repaired entry walks again.
      - R8
-     - 1.9
+     - 1.5
    * - ``+test=reset``
      - Traffic on every lane while the core reset, the ring reset and both together are applied for exactly
        40 ns at twelve offsets 5.3 ns apart across a ring access (key write or directory read or write), so
@@ -122,16 +127,16 @@ seconds on the RTL, one run at a time.
        reset, dropped. An access follows in the first ring cycle after the release and is repeated until
        taken, then read back. Requests keep arriving across each reset.
      - R6
-     - 4.1
+     - 2.7
    * - ``+test=random +seed=1``
      - Random tables with single and double errors, random traffic, and random table changes, invalidations,
        counter reads and unmapped accesses on the ring.
      -
-     - 2.3
+     - 1.6
    * - ``+test=random +seed=2``
      - The same from another seed.
      -
-     - 2.4
+     - 2.2
 
 The model's test cases are regenerated with ``python3 model/gen_cases.py --seed 1``.
 

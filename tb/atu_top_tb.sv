@@ -38,10 +38,11 @@ module atu_top_tb;
   localparam int KEY_BAD_BASE = 3;
   localparam int KEY_INVALID = 4;
 
-  // queue size, and the stages that hold a request outside the queue (S4 and the replay read)
+  // Queue size, and the stages that hold a request outside the queue (S4 and the replay read). With 30
+  // outstanding the queue can take them all and the next one even if one of them is still counted in S4.
   localparam int QUEUE_ENTRIES = 32;
   localparam int OUTSTANDING_LIMIT = QUEUE_ENTRIES + 2;
-  localparam int READY_FLOOR = 24;
+  localparam int READY_FLOOR = QUEUE_ENTRIES - 2;
   localparam int RESET_NS = 40;
 
   // ---------------------------------------------------------------------------------------------
@@ -107,12 +108,10 @@ module atu_top_tb;
   // Run control and error reporting
 
   string   test_name;
-  int      seed;
   real     period_ns;
   int      error_count;
   longint  edge_count;
   longint  ring_edge_count;
-  realtime watchdog_ns;
 
   function automatic void fail(string message);
     error_count++;
@@ -395,6 +394,12 @@ module atu_top_tb;
   bit     core_checks_on;
   bit     ready_floor_on;
 
+  // Faults delivered since the slice's fault counter was cleared. A fault delivered while a clear is on
+  // its way leaves the count unknown until the next clear or core reset.
+  longint fault_count [4];
+  bit     fault_count_known [4];
+  bit     fault_clear_open [4];
+
   // any change that a running request may meet adds the new outcome to it
   function automatic void allow_actual(int s);
     foreach (board[s][i]) begin
@@ -476,6 +481,12 @@ module atu_top_tb;
       wait_max[lane] = latency;
       wait_max_edge[lane] = edge_count;
     end
+    if (value[79:77] != OK) begin
+      fault_count[lane]++;
+      if (fault_clear_open[lane]) begin
+        fault_count_known[lane] = 1'b0;
+      end
+    end
     board[lane].delete(found);
     delivered_count[lane]++;
   endfunction
@@ -514,6 +525,9 @@ module atu_top_tb;
       end
       racing[s] = 1'b0;
       map_dirty[s] = 1'b0;
+      fault_count[s] = 0;
+      fault_count_known[s] = 1'b1;
+      fault_clear_open[s] = 1'b0;
     end
     for (int i = 0; i < 256; i++) begin
       dir_actual_written[i] = 1'b0;
@@ -710,9 +724,16 @@ module atu_top_tb;
   typedef struct packed {
     logic        valid;
     logic        ours;
-    logic        uncertain;
     logic [63:0] data;
   } ring_slot_t;
+
+  // A change of ring_rst_n acts three to four ring cycles later. Slots within a margin of the edge at
+  // either bound may show either behaviour.
+  localparam realtime RING_NS = 5.0;
+  localparam realtime RING_MARGIN = 0.5;
+  localparam int RING_NORMAL = 0;
+  localparam int RING_HELD = 1;
+  localparam int RING_EITHER = 2;
 
   logic [63:0] ring_send [$];
   ring_slot_t  ring_history [2];
@@ -724,10 +745,12 @@ module atu_top_tb;
   bit          response_valid [256];
   logic [63:0] response_flit [256];
   bit          response_immediate [256];
+  bit          tag_dropped [256];
   realtime     response_time [256];
   logic [7:0]  ring_next_tag;
   int          ring_low_edges;
-  int          ring_high_edges;
+  realtime     ring_fell_at;
+  realtime     ring_rose_at;
   longint      pass_flits;
   int          access_cycles_max;
   longint      access_cycles_total;
@@ -766,6 +789,9 @@ module atu_top_tb;
       fail($sformatf("ring: response %h to no outstanding access", flit));
       return;
     end
+    if (tag_dropped[tag]) begin
+      fail($sformatf("ring: response %h to an access that reached the node while the ring reset held it", flit));
+    end
     if (flit[47:32] != tag_address[tag]) begin
       fail($sformatf("ring: response %h for tag %02h carries address %04h, the access was to %04h", flit, tag,
                      flit[47:32], tag_address[tag]));
@@ -779,24 +805,53 @@ module atu_top_tb;
     response_time[tag] = $realtime;
   endfunction
 
+  always @(negedge ring_rst_n) begin
+    ring_fell_at = $realtime;
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_rose_at = $realtime;
+  end
+
+  // What the ring reset allows for the slot sampled on ring_out at time sampled, which the node took
+  // from ring_in one ring cycle earlier
+  function automatic int ring_reset_phase(realtime sampled);
+    bit released;
+    released = ring_rose_at > ring_fell_at;
+    if (released && sampled - RING_NS > ring_rose_at + 4.0 * RING_NS + RING_MARGIN) begin
+      return RING_NORMAL;
+    end
+    if (sampled < ring_fell_at + 3.0 * RING_NS - RING_MARGIN) begin
+      return RING_NORMAL;
+    end
+    if (sampled > ring_fell_at + 4.0 * RING_NS + RING_MARGIN
+        && (!released || sampled - RING_NS < ring_rose_at + 3.0 * RING_NS - RING_MARGIN)) begin
+      return RING_HELD;
+    end
+    return RING_EITHER;
+  endfunction
+
   always @(posedge ring_clk) begin
     ring_slot_t slot;
     ring_slot_t seen;
+    int         phase;
 
     if (!ring_rst_n) begin
       ring_low_edges++;
-      ring_high_edges = 0;
     end else begin
       ring_low_edges = 0;
-      ring_high_edges++;
     end
 
     // slot driven two edges back
     seen = ring_history[1];
+    phase = ring_reset_phase($realtime);
     if (ring_monitor_on) begin
-      if (ring_low_edges >= 5) begin
+      if (phase == RING_HELD) begin
         if (ring_out_valid) begin
           fail($sformatf("ring: ring_out_valid high during ring reset (%h)", ring_out_data));
+        end
+        if (seen.valid && seen.ours) begin
+          tag_dropped[seen.data[55:48]] = 1'b1;
         end
       end else if (seen.valid && !seen.ours) begin
         if (ring_out_valid) begin
@@ -805,7 +860,7 @@ module atu_top_tb;
                            ring_passed(seen.data)));
           end
           pass_flits++;
-        end else if (!seen.uncertain && ring_low_edges < 2) begin
+        end else if (phase == RING_NORMAL) begin
           fail($sformatf("ring: flit %h to another node was not passed on", seen.data));
         end
       end else if (seen.valid && seen.ours) begin
@@ -822,7 +877,6 @@ module atu_top_tb;
     end
 
     // next slot: our access, a flit for another node, or nothing
-    slot.uncertain = !ring_rst_n || ring_high_edges < 6;
     if (ring_send.size() > 0) begin
       slot.valid = 1'b1;
       slot.ours = 1'b1;
@@ -855,6 +909,7 @@ module atu_top_tb;
     tag_address[tag] = address;
     tag_write[tag] = kind == KIND_WRITE;
     response_valid[tag] = 1'b0;
+    tag_dropped[tag] = 1'b0;
     ring_send.push_back({4'd0, kind, 2'd0, tag, address, kind == KIND_WRITE ? data : 32'd0});
     waited = 0;
     while (!response_valid[tag] && waited < limit) begin
@@ -906,6 +961,10 @@ module atu_top_tb;
       key_actual_written[address[13:12]][address[5:0]] = 1'b1;
       racing[address[13:12]] = 1'b1;
       allow_actual(address[13:12]);
+    end else if (address >= 16'h4000 && address < 16'h8000 && address[11:0] == 12'(FAULTS)) begin
+      fault_count[address[13:12]] = 0;
+      fault_count_known[address[13:12]] = 1'b1;
+      fault_clear_open[address[13:12]] = 1'b1;
     end
   endfunction
 
@@ -936,6 +995,8 @@ module atu_top_tb;
         racing[s] = map_dirty[s];
       end else if (address[11:0] == INVALIDATE) begin
         commit_slice(s);
+      end else if (address[11:0] == FAULTS) begin
+        fault_clear_open[s] = 1'b0;
       end
     end
   endfunction
@@ -1231,7 +1292,8 @@ module atu_top_tb;
     ring_pass_percent = 0;
     ring_next_tag = 8'd0;
     ring_low_edges = 0;
-    ring_high_edges = 0;
+    ring_fell_at = 0;
+    ring_rose_at = -1000.0;
     pass_flits = 0;
     access_cycles_max = 0;
     access_cycles_total = 0;
@@ -1251,6 +1313,7 @@ module atu_top_tb;
       response_valid[i] = 1'b0;
       response_flit[i] = '0;
       response_immediate[i] = 1'b0;
+      tag_dropped[i] = 1'b0;
       response_time[i] = 0;
       dir_actual[i] = '0;
       dir_actual_written[i] = 1'b0;
@@ -1283,6 +1346,9 @@ module atu_top_tb;
       feed_fault_percent[s] = 0;
       ready_seen_after_reset[s] = 1'b0;
       first_accept_after_reset[s] = -1;
+      fault_count[s] = 0;
+      fault_count_known[s] = 1'b1;
+      fault_clear_open[s] = 1'b0;
     end
     commit_all();
   endtask
@@ -1430,6 +1496,7 @@ module atu_top_tb;
     for (int s = 0; s < 4; s++) begin
       reg_check(slice_address(s, HITS), requests, $sformatf("hits of slice %0d", s));
       reg_check(slice_address(s, WALKS), 0, $sformatf("walks of slice %0d", s));
+      reg_check(slice_address(s, REPLAYS), 0, $sformatf("replays of slice %0d", s));
     end
     $display("sustained hits: %0d translations in %0d cycles, %0d hits timed", total, span, latency_hits);
     $display("FIGURE translations_per_cycle %0.3f", real'(total) / real'(span));
@@ -1847,6 +1914,18 @@ module atu_top_tb;
     reg_check(slice_address(1, FAULTS), 4, "faults of slice 1 for four key faults");
   endtask
 
+  // a new leaf entry for a remapped page; a fault is never cached, so only a stale cache write can
+  // bring the old translation back after the invalidation
+  function automatic logic [63:0] remapped_leaf(int choice);
+    logic [63:0] word;
+    word = secded_encode(leaf_data(choice % 4 != 0, 28'($urandom), 3'b111, 4'($urandom)));
+    if (choice % 4 == 1) begin
+      word[7] = ~word[7];
+      word[44] = ~word[44];
+    end
+    return word;
+  endfunction
+
   // ---------------------------------------------------------------------------------------------
   // invalidate: changes and fills in one cache set, invalidations racing fills and walks
 
@@ -1857,7 +1936,7 @@ module atu_top_tb;
     int          leaf_index [8];
     int          pre_cycles;
     if (!$value$plusargs("pre_cycles=%d", pre_cycles)) begin
-      pre_cycles = 2;
+      pre_cycles = 15;
     end
     setup_keys();
 
@@ -1892,8 +1971,7 @@ module atu_top_tb;
         for (int i = 0; i < 6; i++) begin
           int k;
           k = $urandom_range(0, 7);
-          write_leaf(leaf_index[k], secded_encode(leaf_data(1'b1, 28'($urandom), 3'($urandom_range(1, 7)),
-                                                            4'($urandom))));
+          write_leaf(leaf_index[k], remapped_leaf($urandom_range(0, 5)));
           invalidate_all();
           wait_edges($urandom_range(20, 100));
         end
@@ -1905,6 +1983,7 @@ module atu_top_tb;
     drain(6000);
 
     // a fill's cache write still waiting under full-rate traffic when its page is remapped and invalidated
+    note("remaps under pending fills");
     feed_pages[0] = hot;
     feed_flows[0] = 6;
     start_feeders(4'b0001);
@@ -1913,7 +1992,7 @@ module atu_top_tb;
       logic [63:0] word;
       target = set_pages[i];
       invalidate(0);
-      word = secded_encode(leaf_data(1'b1, 28'($urandom), 3'b111, 4'($urandom)));
+      word = remapped_leaf(i);
       reg_write(LEAF_BASE + 16'(2 * leaf_index[i]), word[31:0]);
 
       // other fills first, so that the target's cache write may queue behind theirs
@@ -1927,16 +2006,23 @@ module atu_top_tb;
       stimulus[0].push_front(item(make_request(0, flow_of(0, 7), target, KEY_GOOD, 4'($urandom)), 0));
       feed_pages[0].push_back(target);
       feed_pages[0].push_back(target);
-      wait_edges(pre_cycles);
+      wait_edges(pre_cycles + 5 * (i % 3));
       reg_write(LEAF_BASE + 16'(2 * leaf_index[i] + 1), word[63:32]);
       invalidate(0);
-      wait_edges(300);
+
+      // sparse requests let the page's slot free, so that later ones look in the cache
       feed_pages[0] = hot;
+      repeat (8) begin
+        wait_edges(40);
+        stimulus[0].push_front(item(make_request(0, flow_of(0, 7), target, KEY_GOOD, 4'($urandom)), 0));
+      end
+      wait_edges(40);
     end
     stop_feeders();
     drain(4000);
 
     // an invalidation while the walk is outstanding, then new pages that may reuse its slot
+    note("invalidations while walks are outstanding");
     for (int l = 1; l < 4; l++) begin
       feed_pages[l] = unmapped;
       feed_flows[l] = 3;
@@ -1945,7 +2031,7 @@ module atu_top_tb;
     for (int i = 4; i < 8; i++) begin
       logic [63:0] word;
       invalidate(0);
-      word = secded_encode(leaf_data(1'b1, 28'($urandom), 3'b111, 4'($urandom)));
+      word = remapped_leaf(i);
       reg_write(LEAF_BASE + 16'(2 * leaf_index[i]), word[31:0]);
       stimulus[0].push_back(item(make_request(0, flow_of(0, 8), set_pages[i], KEY_GOOD, 4'($urandom)), 0));
       wait_edges(pre_cycles);
@@ -1968,6 +2054,139 @@ module atu_top_tb;
     end
     stop_feeders();
     drain(4000);
+
+    note("a cache write granted as the invalidation issues");
+    write_race(hot);
+
+    note("every cache set filled, remapped and invalidated");
+    cache_sweep();
+  endtask
+
+  // Under full-rate hits every op waits 64 cycles for S1. Two blocker pages miss just ahead of the target,
+  // so their cache writes hold the op lane while the target's write waits and its leaf entry is rewritten.
+  // When the invalidation that follows takes S1, the target's write is the next op, and it must be dropped.
+  // The delay before the rewrite varies, so that the invalidation arrives during the second blocker's write
+  // in some rounds. The new entry is a fault, so only a surviving cache write could give the old frame.
+  task automatic write_race(ref logic [35:0] hot[$]);
+    map_group('h91, 153, 1'b0);
+    map_group('h92, 154, 1'b0);
+    map_group('h93, 155, 1'b0);
+    feed_pages[0] = hot;
+    feed_flows[0] = 6;
+    start_feeders(4'b0001);
+    for (int i = 0; i < 6; i++) begin
+      logic [35:0] target;
+      int          index;
+      logic [63:0] word;
+      target = page('h92 + i / 4, i % 4);
+      index = 4 * (154 + i / 4) + i % 4;
+      write_leaf(index, secded_encode(leaf_data(1'b1, 28'($urandom), 3'b111, 4'($urandom))));
+      invalidate(0);
+      wait_edges(350);
+      word = remapped_leaf(0);
+      reg_write(LEAF_BASE + 16'(2 * index), word[31:0]);
+      stimulus[0].push_front(item(make_request(0, flow_of(0, 30), target, KEY_GOOD, 4'($urandom)), 0));
+      stimulus[0].push_front(item(make_request(0, flow_of(0, 31), page('h91, 1), KEY_GOOD, 4'($urandom)), 0));
+      stimulus[0].push_front(item(make_request(0, flow_of(0, 32), page('h91, 0), KEY_GOOD, 4'($urandom)), 0));
+      wait_edges(20 * i);
+      reg_write(LEAF_BASE + 16'(2 * index + 1), word[63:32]);
+      invalidate(0);
+      repeat (8) begin
+        wait_edges(40);
+        stimulus[0].push_front(item(make_request(0, flow_of(0, 30), target, KEY_GOOD, 4'($urandom)), 0));
+      end
+      wait_edges(40);
+    end
+    stop_feeders();
+    drain(4000);
+  endtask
+
+  // Each lane asks for every page once, in its own order, from eight flows; untimed passes leave gaps
+  // so that cache writes also find idle cycles
+  task automatic sweep_pass(ref logic [35:0] pages[$], input bit timed);
+    for (int l = 0; l < 4; l++) begin
+      logic [35:0] order[$];
+      order = pages;
+      shuffle_pages(order);
+      foreach (order[i]) begin
+        int gap;
+        gap = timed || $urandom_range(0, 3) != 0 ? 0 : $urandom_range(1, 3);
+        stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 7)), order[i], KEY_GOOD,
+                                                4'($urandom)), gap, timed));
+      end
+    end
+    drain(20000);
+    wait_edges(100);
+  endtask
+
+  task automatic check_sweep_counters(int hits);
+    for (int s = 0; s < 4; s++) begin
+      reg_check(slice_address(s, HITS), hits, $sformatf("hits of slice %0d in a pass over cached pages", s));
+      reg_check(slice_address(s, WALKS), 0, $sformatf("walks of slice %0d in a pass over cached pages", s));
+      reg_check(slice_address(s, REPLAYS), 0, $sformatf("replays of slice %0d in a pass over cached pages", s));
+    end
+  endtask
+
+  // Four pages in every one of the 128 sets fill the cache exactly, so afterwards each of them must hit.
+  // Then every leaf entry changes and the slices are invalidated, and no old translation may come back.
+  // Directory entries 0 to 127 share their low half, so one staging write serves them all, and they point
+  // alternately to two leaf rows, one in each leaf SRAM.
+  task automatic cache_sweep();
+    logic [35:0] pages[$];
+    logic [35:0] good[$];
+    logic [56:0] first [8];
+    logic [63:0] low_entry;
+    logic [31:0] data;
+    int          row;
+    region = 26'($urandom);
+    row = $urandom_range(0, 255);
+    for (int e = 0; e < 8; e++) begin
+      first[e] = leaf_data(1'b1, 28'($urandom), 3'b111, 4'($urandom));
+      write_leaf(4 * (row + 256 * (e / 4)) + e % 4, secded_encode(first[e]));
+    end
+    low_entry = dir_entry(1'b1, region, 9'(row));
+    reg_write(16'd0, low_entry[31:0]);
+    for (int i = 0; i < 128; i++) begin
+      logic [63:0] entry;
+      entry = {1'b1, region, 9'(row + 256 * (i % 2)), low_entry[27:0]};
+      reg_write(16'(2 * i + 1), entry[63:32]);
+      for (int low = 0; low < 4; low++) begin
+        pages.push_back(page(i, low));
+        if (!(i % 2 == 1 && low == 1)) begin
+          good.push_back(page(i, low));
+        end
+      end
+    end
+    invalidate_all();
+    reg_write(CORRECTED_ERRORS, $urandom);
+    reg_write(UNCORRECTABLE_ERRORS, $urandom);
+
+    // fill, then every page must hit in 6 cycles without a walk
+    sweep_pass(pages, 1'b0);
+    for (int s = 0; s < 4; s++) begin
+      clear_slice_counters(s);
+    end
+    sweep_pass(pages, 1'b1);
+    check_sweep_counters(pages.size());
+
+    // new frames in every entry, the bits of the first entries inverted, and one entry invalid
+    for (int e = 0; e < 8; e++) begin
+      logic [56:0] second;
+      second = ~first[e];
+      second[31:29] = 3'b111;
+      second[0] = e != 5;
+      write_leaf(4 * (row + 256 * (e / 4)) + e % 4, secded_encode(second));
+    end
+    invalidate_all();
+    sweep_pass(pages, 1'b0);
+    for (int s = 0; s < 4; s++) begin
+      clear_slice_counters(s);
+    end
+    sweep_pass(good, 1'b1);
+    check_sweep_counters(good.size());
+
+    reg_check(CORRECTED_ERRORS, 0, "corrected errors after walks of clean leaf entries");
+    reg_check(UNCORRECTABLE_ERRORS, 0, "uncorrectable errors after walks of clean leaf entries");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2226,11 +2445,16 @@ module atu_top_tb;
         end
         if (ring_part) begin
           ring_rst_n = 1'b0;
+          ring_pass_percent = 100;
         end
         #(RESET_NS);
         core_rst_n = 1'b1;
         ring_rst_n = 1'b1;
         released = $realtime;
+        if (ring_part) begin
+          #(5.0 * RING_NS);
+          ring_pass_percent = 10;
+        end
       end
     join
 
@@ -2269,7 +2493,7 @@ module atu_top_tb;
         end
         if (answered && status == RING_OK) begin
           taken = 1'b1;
-        end else if (!answered && !(ring_part && sent < released + 30.0)) begin
+        end else if (!answered && !(ring_part && sent < released + 3.0 * RING_NS + RING_MARGIN)) begin
           fail($sformatf("ring: access sent %0.1f ns after the reset ended got no answer", sent - released));
         end else if (answered && status == RING_RESET && !(core_part && sent < released + 200.0)) begin
           fail($sformatf("ring: access sent %0.1f ns after the core reset ended answered RESET", sent - released));
@@ -2463,15 +2687,31 @@ module atu_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // End of every run: the slices are idle, so they hold no queue entry and no page slot, and each fault
+  // counter holds the faults that the bench saw delivered since it was cleared
+
+  task automatic check_idle();
+    logic [31:0] data;
+    wait_edges(50);
+    for (int s = 0; s < 4; s++) begin
+      reg_read(slice_address(s, OCCUPANCY), data);
+      if (data[12:8] != 0 || data[5:0] != 0) begin
+        fail($sformatf("slice %0d: occupancy reads %0d page slots and %0d queue entries in use when idle", s,
+                       data[12:8], data[5:0]));
+      end
+      if (fault_count_known[s]) begin
+        reg_check(slice_address(s, FAULTS), 32'(fault_count[s]), $sformatf("faults of slice %0d", s));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Run
 
   initial begin
     realtime limit;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
     end
     if (!$value$plusargs("watchdog_us=%f", limit)) begin
       limit = 400.0;
@@ -2512,6 +2752,7 @@ module atu_top_tb;
       default: fail($sformatf("bench: no test named %s", test_name));
     endcase
     drain(10000);
+    check_idle();
     $display("accepted %0d %0d %0d %0d, delivered %0d %0d %0d %0d, %0d flits passed", accepted_count[0],
              accepted_count[1], accepted_count[2], accepted_count[3], delivered_count[0], delivered_count[1],
              delivered_count[2], delivered_count[3], pass_flits);

@@ -74,22 +74,72 @@ synth: $(foreach level,$(LEVEL),synth-$(level))
 -include murphi/model.mk
 
 # sign-off, every level from a clean checkout
-signoff: build/atu_slice/6_final.gds build/atu_top/6_final.gds
-	signoff run signoff/atu_slice.toml -j $(NUM_THREADS)
-	signoff run signoff/atu_top.toml -j $(NUM_THREADS)
+# Every part runs even when one before it fails, and the target fails at the end if any did. The full
+# runs include signoff's coverage check, so coverage is not run again here.
+signoff:
+	$(MAKE) views-atu_slice views-atu_top
+	@failed=""; \
+	signoff run signoff/atu_slice.toml -j $(NUM_THREADS) || failed="$$failed atu_slice"; \
+	signoff run signoff/atu_top.toml -j $(NUM_THREADS) || failed="$$failed atu_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks-selftest || failed="$$failed own-checks-selftest"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both levels and the own checks passed or are pending"
 
 # CI
-# Sources, bench and mutants at both levels, the slice through global placement, and the constraints
-# of each level on the earliest database that it has. The two levels' runs go side by side.
+# Mutants at both levels run beside a third lane: the slice's flow through global placement, the early
+# sign-off of both levels, the floorplan and scan targets, the own checks' bad cases and coverage. The
+# cores, twice NUM_THREADS in all, are shared out by each lane's work. The slice's mutants take about
+# 1.5 times the top's, and the third lane gets a fifth.
+# Each step logs to CI_OUT and prints its verdict and time. A failed step skips only the steps that
+# read its output.
+CI_OUT ?= build/ci
+CI_CORES := $(shell echo $$((2 * $(NUM_THREADS))))
+CI_CHECK_JOBS := $(shell echo $$(($(CI_CORES) / 5 > 1 ? $(CI_CORES) / 5 : 1)))
+CI_TOP_JOBS := $(shell echo $$((($(CI_CORES) - $(CI_CHECK_JOBS)) * 2 / 5 > 1 ? (($(CI_CORES) - $(CI_CHECK_JOBS)) * 2 + 2) / 5 : 1)))
+CI_SLICE_JOBS := $(shell echo $$(($(CI_CORES) - $(CI_CHECK_JOBS) - $(CI_TOP_JOBS) > 1 ? \
+  $(CI_CORES) - $(CI_CHECK_JOBS) - $(CI_TOP_JOBS) : 1)))
+CI_STEPS := bench-atu_slice bench-atu_top place-atu_slice early-atu_slice check-placed abstract-atu_slice \
+  synth-atu_top early-atu_top own-checks-selftest coverage
+
+ci_step = (start=$$SECONDS; if $(2) > $(CI_OUT)/$(1).log 2>&1; then \
+  echo "PASS $(1) ($$((SECONDS - start)) s)" | tee -a $(CI_OUT)/results.txt; \
+  else echo "FAIL $(1) ($$((SECONDS - start)) s, log $(CI_OUT)/$(1).log)" | tee -a $(CI_OUT)/results.txt; \
+  tail -30 $(CI_OUT)/$(1).log; exit 1; fi)
+
 ci:
-	signoff lock
-	signoff run signoff/atu_slice.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/ci/atu_slice.bench & \
-	  slice=$$!; \
-	  signoff run signoff/atu_top.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/ci/atu_top.bench; \
-	  wait $$slice
-	$(MAKE) build/atu_slice/3_place.odb build/atu_top/1_synth.v
-	signoff run signoff/atu_slice.toml --early build/atu_slice/3_place.odb -j 2 --out build/ci/atu_slice.early & \
-	  slice=$$!; \
-	  signoff run signoff/atu_top.toml --early build/atu_top/1_synth.v -j 2 --out build/ci/atu_top.early; \
-	  wait $$slice
-	$(MAKE) check-placed
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); touch $(CI_OUT)/results.txt
+	@echo "CI on $(CI_CORES) cores: slice mutants $(CI_SLICE_JOBS), top mutants $(CI_TOP_JOBS), flow and checks $(CI_CHECK_JOBS)"
+	@status=0; $(MAKE) --no-print-directory -k -j 3 ci-bench-atu_slice ci-bench-atu_top ci-checks || status=1; \
+	for step in $(CI_STEPS); do \
+	  grep -q "^[A-Z]* $$step " $(CI_OUT)/results.txt || echo "SKIPPED $$step" | tee -a $(CI_OUT)/results.txt; \
+	done; \
+	echo "ci: $$(grep -c '^PASS' $(CI_OUT)/results.txt) passed, $$(grep -vc '^PASS' $(CI_OUT)/results.txt) failed"; \
+	exit $$status
+
+# sources, bench and mutants at both levels
+CI_BENCH_CHECKS := lock,design,bench,mutants
+
+ci-bench-atu_slice ci-bench-atu_top: ci-bench-%:
+	@$(call ci_step,bench-$*,signoff run signoff/$*.toml --only $(CI_BENCH_CHECKS) \
+	  -j $(if $(filter atu_slice,$*),$(CI_SLICE_JOBS),$(CI_TOP_JOBS)) --out $(CI_OUT)/$*.bench)
+
+# The placement comes first and builds the grade, which the top's synthesis reads too. The slice's
+# abstract lets the top's early run judge the paths into and out of the slices.
+ci-checks:
+	@failed=0; \
+	if $(call ci_step,place-atu_slice,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) build/atu_slice/3_place.odb); then \
+	  $(call ci_step,early-atu_slice,signoff run signoff/atu_slice.toml --early build/atu_slice/3_place.odb \
+	    -j $(CI_CHECK_JOBS) --out $(CI_OUT)/atu_slice.early) || failed=1; \
+	  $(call ci_step,check-placed,$(MAKE) check-placed) || failed=1; \
+	  $(call ci_step,abstract-atu_slice,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) abstract-atu_slice) || failed=1; \
+	else failed=1; fi; \
+	if $(call ci_step,synth-atu_top,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) build/atu_top/1_synth.v); then \
+	  $(call ci_step,early-atu_top,signoff run signoff/atu_top.toml --early build/atu_top/1_synth.v \
+	    -j $(CI_CHECK_JOBS) --out $(CI_OUT)/atu_top.early) || failed=1; \
+	else failed=1; fi; \
+	$(call ci_step,own-checks-selftest,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) own-checks-selftest) || failed=1; \
+	$(call ci_step,coverage,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) coverage) || failed=1; \
+	exit $$failed
+
+.PHONY: ci-bench-atu_slice ci-bench-atu_top ci-checks

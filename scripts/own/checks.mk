@@ -3,6 +3,7 @@
 #   make own-checks            every check on the final layouts, build/LEVEL/6_final.*
 #   make own-checks-selftest   every check on its bad case in tests/cases, where each must report a miss
 #   make own-NAME              one check, NAME from OWN_CHECKS
+#   make coverage              signoff's coverage check on each level, over every bench run
 #
 # Each check prints FIGURE lines and writes its report under build/checks/NAME/.
 
@@ -93,3 +94,14 @@ own-checks-selftest:
 
 $(foreach name,$(OWN_CHECKS),$(eval own-$(name): ; $$(own_run.$(name))))
 $(foreach name,$(OWN_SELFTESTS),$(eval own-selftest-$(name): ; $(OWN)/expect_miss.sh $(OWN_SELF)/$(name).log $$(own_bad.$(name))))
+
+# Line and branch coverage of the RTL is signoff's own check, so it is run here and not rewritten. It
+# reads the bench runs from the level's design file, and fails under 90 % of lines or of branches.
+coverage:
+	@failed=""; for level in $(LEVEL); do \
+	  signoff run signoff/$$level.toml --only coverage -v -j $(NUM_THREADS) --out $(OWN_OUT)/coverage/$$level \
+	    || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "coverage failed:$$failed"; exit 1; fi
+
+.PHONY: coverage

@@ -7,7 +7,7 @@ import traceback
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-THREADS = 4
+THREADS = int(os.environ.get("NUM_THREADS", "4"))
 
 
 class CheckError(Exception):

@@ -14,7 +14,8 @@
     "data": ["tests/cases/secded_vectors.hex", "tests/cases/replay_tables.hex", "tests/cases/replay_requests.hex"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=replay", "+test=recover", "+test=stride", "+test=queue",
-                 "+test=tableops", "+test=invalidate", "+test=ring", "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=tableops", "+test=invalidate", "+test=ring", "+test=reset", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=cases"]
   },
   "spec": "doc/plan.rst",
   "model": "model/atu_model.py",

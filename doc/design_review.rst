@@ -6,11 +6,12 @@ against the floorplan, timing budgets across the boundaries and corners, the clo
 the slice's own hazards. Each row below is a fault that was shown with a failing case, the fix now in
 :doc:`plan`, and the testbench run or model that covers it. Runs are described in :doc:`verification`
 and the message and pipeline models in :doc:`models`. Every bench run named below passed on the RTL,
-with ``PAGES`` = 8, in the sign-off bench run of 02:15 UTC on 2026-12-25, and both models pass in
-``make model``. The bench sees only the ports, and a cover marked indirect is a run that reaches its
-case only by chance. Mutant scores are still below the
-specification's limits and code coverage is not measured yet, so a cover says what a run aims at and
-checks, not how much of the RTL it exercises.
+with ``PAGES`` = 8, in the sign-off bench runs of 05:14 (slice) and 05:15 UTC (top) on 2026-12-25, and
+both models pass in ``make model``. The bench sees only the ports, and a cover marked indirect is a run
+that reaches its case only by chance. Signoff's coverage check, run at 04:04 UTC on the eleven runs
+before ``cases`` was added, measured 99.5% of lines and 99.6% of branches in the slice and 99.6% and
+99.7% at the top, and the mutant draws of 05:41 UTC with all twelve runs caught 29 of 30 (slice) and 26
+of 30 (top), so a cover also says how much of the RTL the runs exercise.
 
 First review
 ------------
@@ -203,73 +204,78 @@ settled in :doc:`plan`, section Slice, and the RTL has followed those rules from
      - status
      - cover
    * - R16
-     - An invalidation marks a slot stale while its walk is out and it has no waiters. If the slot frees
-       and also sends its walk again, a new page can take the slot before the old fill returns, and that
-       page's waiters leave with the wrong frame.
-     - A stale slot drops its returning fill, walks again only if it has waiters and frees if it has
-       none. No slot frees while a walk that it sent is outstanding.
+     - Slot s holds page P, whose fill has arrived and whose waiters have left, while its cache write waits
+       up to 64 cycles for S1. An invalidation makes the slot stale, drops the write and walks again, and
+       with no waiters it also frees the slot. A miss to page Q takes the slot, P's second walk returns into
+       it, and Q's requests leave with P's frame.
+     - An invalidation frees a filled slot that has no waiters, walks again only for a slot with waiters,
+       and marks stale only a slot whose walk is still out, which then drops that fill. No slot frees while
+       a walk that it sent is outstanding.
      - settled
-     - The pipeline model passes and reaches a stale slot with no waiters, only through an invalidation
-       at the last waiter's replay (:doc:`models`, finding 4). Runs ``invalidate`` and
-       ``random`` are indirect. They invalidate while walks are out and check the frames of new pages,
-       but reach a walking slot with no waiters only by chance.
+     - Run ``cases``, case 1. The invalidation waits for S1 under key faults while P fills slot 0 and its
+       waiter leaves, and a two-cycle gap lets it in with P's cache write still waiting. Page H misses right
+       behind it into slot 0 and must leave with its own frame, with exactly two walks counted. Run
+       ``invalidate`` also invalidates every slot of every slice while its walk is out and checks one walk
+       more than misses. The pipeline model passes as well (:doc:`models`, finding 4).
    * - R17
-     - A forced relookup and the request that it displaced reach S3 together. If a replay takes S4 in
-       that cycle, the relookup that hit must park as ordered, and both need the queue's single write
-       port.
-     - No replay is picked in a cycle that would bring it to S4 against a relookup in S3. A relookup
-       that hits always leaves, and only the displaced request writes the queue.
+     - A slotless head's relookup R has waited 64 cycles and takes S1, displacing the new request N. Both
+       reach S3 together while a replay takes S4, so R, which hit, would have to park, and R and N would
+       both need the queue's single write port.
+     - No replay is picked in a cycle that would bring it to S4 against a relookup in S3. A relookup that
+       hits always leaves, and only the displaced request writes the queue.
      - settled
-     - The pipeline model passes and holds off the replay pick while a relookup decides. The bench is
-       indirect. No run forces a relookup on purpose, and ``stride``, ``recover`` or ``tableops`` meet
-       one beside a replay only by chance, where the scoreboard would catch a lost or misplaced request.
+     - Run ``cases``, cases 4 and 2. Replays use the read port in almost every cycle, and every relookup
+       takes S1 after its 64-cycle wait beside a displaced request while replays are ready. The scoreboard
+       checks each request once and in flow order. The pipeline model passes and holds off the replay pick
+       while a relookup decides.
    * - R18
-     - A key-table write that revokes a key is answered when it acts in S3, while requests parked before
-       it hold a passed key check and leave afterwards under the old key.
+     - Request R passes its key check, misses and parks. Software revokes the key over the ring. If the
+       slice answered ``cfg_`` in the write's S3, the ring would report completion before R leaves, and R
+       would then leave with the revoked permission.
      - The write acts in S3, but the slice answers ``cfg_`` only when every request accepted before it
        has left.
      - settled
-     - The message model answers only after the entries in use have left, but leaves key contents to
-       the sender. Not covered by the bench. Run ``tableops`` writes keys under traffic, but a request
-       accepted before the answer may show the old key even when it leaves after the answer, so an
-       early answer would pass.
+     - Run ``cases``, case 3. With every slot held by waiting cache writes, R1 parks slotless and R2, a hit
+       of its flow with the same key, parks behind it. The key is made invalid while both wait, requests
+       behind them fault before R1 leaves, and the answer must come after both have left. Every run also
+       fails a key write or an invalidation answered while a request accepted before it is outstanding.
    * - R19
-     - With a replay ready every cycle, the replay engine holds the queue's read port, and a slotless
-       head never reads its payload to start its relookup.
+     - Replays hold the queue's single read port in every cycle, so a slotless request displaced by a forced
+       cache write never gets the read port for its relookup.
      - A relookup that has waited 64 cycles gets the read port for one cycle, and no replay is picked
        in that cycle.
      - settled
-     - The pipeline model passes with the forced read port, but its liveness check cannot show
-       starvation, since the inputs may stop. Not covered by the bench. No run keeps replays ready
-       every cycle beside a slotless head, and no check bounds a wait (``recover`` and ``stride`` only
-       report the longest).
+     - Run ``cases``, case 4. Fault fills start a replay stream that fills the read port (888 replays in
+       922 cycles, 302 in a row), a key write displaces a request, and every request must leave within
+       6 + 2 x 64 + 32 cycles. The longest wait was 157 cycles.
    * - R20
-     - A table write displaces a request while every slot is free. The request parks without a lookup,
-       but relookups started only when a slot freed, and with no slot busy none ever does.
+     - A request is displaced while every page slot is free. A slotless head looks up again when a slot
+       frees, but none is in use, so it waits for ever.
      - A displaced request parks slotless, and a slotless flow head starts its relookup whenever a slot
        is free.
      - settled
-     - Both models pass, and the message model starts a relookup whenever a slot is free. The bench is
-       indirect.
-       Writes displace requests under full-rate traffic in ``tableops`` and ``recover``, and a request
-       left parked would fail the drain, but no run makes every slot free at that moment on purpose.
+     - Run ``cases``, case 5. Under hits only, a key write displaces a request, which must leave within
+       6 + 64 + 32 cycles (it took 77), and with the lane stopped right after a displacement the lane must
+       be empty within 64 cycles (13). Both models pass.
    * - R21
-     - The core reset cleared the neighbor bus's flip-flops, so a transfer in either stage when the
-       reset started was lost, although the bus must pass every transfer.
+     - The ATU's core reset discards the neighbor's bus transfers, because the bus has no ready and valid
+       flip-flops held in reset drop what they hold.
      - No reset acts on the bus flip-flops, valid included.
      - settled
-     - Run ``reset``. The neighbor agent checks in every cycle that ``nb_out`` and its valid repeat
-       ``nb_in`` from two cycles before, through 24 core resets under traffic at about 55% load. The
-       power-up reset of every run also passes traffic, so a reset on any bus flip-flop fails every run.
+     - Run ``cases``, case 6. The neighbor sends in every cycle across the core reset alone and across both
+       resets released together, and all 65 transfers of each must come out two cycles later. The agent's
+       check in every run and run ``reset``'s 24 core resets under traffic cover the rest.
 
-Where each case stands:
+Run ``cases`` passed at both levels in the sign-off bench runs of 05:12 UTC (slice) and 05:14 UTC (top).
 
-- Case 1 (R16) is already handled in the RTL, not shown by a test. Runs ``invalidate`` and ``random``
-  reach it only by chance.
-- Case 2 (R17) is already handled in the RTL, not shown by a test. Runs ``stride``, ``recover`` and
-  ``tableops`` reach it only by chance.
-- Case 3 (R18) is already handled in the RTL, not shown by a test.
-- Case 4 (R19) is already handled in the RTL, not shown by a test.
-- Case 5 (R20) is already handled in the RTL, not shown by a test. Runs ``tableops`` and ``recover``
-  reach it only by chance.
-- Case 6 (R21) is already handled, as run ``reset`` and the power-up of every run show.
+Where each case stands (none failed on the RTL, so none needed a change to the design):
+
+- Case 1 (R16) is already handled, now shown by run ``cases`` (case 1) and run ``invalidate``.
+- Case 2 (R17) is already handled, now shown by run ``cases`` (cases 4 and 2).
+- Case 3 (R18) is already handled, now shown by run ``cases`` (case 3) and the answer check of every run.
+- Case 4 (R19) is already handled, now shown by run ``cases`` (case 4).
+- Case 5 (R20) is already handled, now shown by run ``cases`` (case 5).
+- Case 6 (R21) is already handled, now shown by run ``cases`` (case 6) and the agent's check in every run.
+
+Each of these checks was seen to fail once on a scratch copy of the RTL with the case's fault put back,
+as :doc:`verification` describes.

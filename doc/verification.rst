@@ -25,8 +25,9 @@ other nodes. It checks that passing flits come out one ring cycle later (request
 that immediate answers (BUSY, ERROR, RESET) take the slot of their request, and that every other response comes
 in an empty slot, once, with the tag and address of its access.
 
-A small agent drives the neighbor bus with random traffic in every run and checks that ``nb_out`` equals
-``nb_in`` two cycles earlier, and that the data holds while ``nb_out_valid`` is low.
+A small agent drives the neighbor bus with random traffic in every run (in run ``cases`` also in every cycle,
+or in none) and checks that ``nb_out`` equals ``nb_in`` two cycles earlier, and that the data holds while
+``nb_out_valid`` is low.
 
 Checks that hold in every run:
 
@@ -47,6 +48,9 @@ Checks that hold in every run:
      - reset behaviour and minimum lengths
    * - ``ring_out_valid`` low from the 5th ring cycle of a ring reset
      - ring reset
+   * - no key write or invalidation answered OK while its slice still holds a request that was accepted
+       before the write was sent
+     - the answer waits for every request accepted before the change
    * - neighbor bus two cycles exact, data held while invalid
      - neighbor bus
 
@@ -57,7 +61,7 @@ Runs
 ----
 
 Table, directory and leaf contents are random per run (from ``+seed``). Times are Verilator wall-clock
-seconds on the RTL, one run at a time, about 17 seconds for all eleven.
+seconds on the RTL, one run at a time, about 10 seconds for all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -71,13 +75,13 @@ seconds on the RTL, one run at a time, about 17 seconds for all eleven.
        cycles. Prints ``FIGURE translations_per_cycle`` and ``FIGURE hit_latency_cycles`` over a 1,900-cycle
        window, and the window's start and end times for power. Checks the hit and walk counters.
      - R11
-     - 1.3
+     - 0.7
    * - ``+test=replay``
      - Writes the tables of ``tests/cases/replay_tables.hex`` and sends the light, six-flow stream of
        ``tests/cases/replay_requests.hex`` with gaps, checking each result against the model's and the bench's
        function. Invalidations every few hundred cycles force more walks. Checks the fault counters exactly.
      - R5
-     - 1.0
+     - 0.6
    * - ``+test=recover``
      - On lanes 0 and 2 one flow (a quarter of the requests, a new page every fourth of them) misses at the
        full input rate while the others hit. Then the lanes send only hits, and from the 350th of them each must
@@ -85,33 +89,41 @@ seconds on the RTL, one run at a time, about 17 seconds for all eleven.
        longest replay wait. A heavier phase (a new page every fourth request, with invalidations) is reported
        only.
      - R2
-     - 1.5
+     - 0.8
    * - ``+test=stride``
      - One flow strides over 48 new pages at full rate. Then 16 flows take every slot, and a flow parks
        slotless with 16 more misses to those pages behind it, while the other lanes load the walker. Then
        every lane strides.
      - R1
-     - 1.1
+     - 0.5
    * - ``+test=queue``
-     - Every lane misses on new pages at full rate until ``rq_ready`` drops, which must happen. Then
-       back-to-back misses to new pages with distinct frames, and hits right behind their own flow's miss.
+     - Every lane misses on new pages at full rate until ``rq_ready`` drops, which must happen. Then, on each
+       lane, one to eight misses under full-rate key faults, whose cache writes wait 64 cycles each, and an
+       occupancy read that must count exactly that many page slots in use. Then back-to-back misses to new
+       pages with distinct frames, and hits right behind their own flow's miss.
      - R13, R14
-     - 0.9
+     - 0.6
    * - ``+test=tableops``
      - Key writes under full-rate traffic of two flows per lane (each waits for its 64-cycle slot), changing
        permissions and tags. Then key faults mixed into a flow with misses parked: exactly three walks and
        four faults must be counted.
      - R3, R15
-     - 1.4
+     - 0.4
    * - ``+test=invalidate``
      - Eight pages of one cache set under traffic while their leaf entries are rewritten and every slice
        invalidated. A page remapped and invalidated 15 to 25 cycles after its walk, under full-rate traffic
        and behind other fills, so that its cache write may still wait. The new entry is mostly a fault, which
        is never cached, so only a surviving cache write could bring the old translation back, and sparse
        requests to the page after the answer look in the cache. An invalidation while the walk is
-       outstanding, followed by new pages that may reuse the slot.
-     - R4, R7, R12
-     - 2.0
+       outstanding, followed by new pages that may reuse the slot, and one that issues as a cache write is
+       granted. Four pages in each of the 128 sets, which must then all hit in 6 cycles without a walk, and
+       again after every leaf entry changed. Then, in every page slot of every slice, an invalidation that
+       acts while the slot's walk is out, with the lower slots filled and their cache writes waiting, and an
+       unmapped page through the slot just before: the slice must count one walk more than misses. The same
+       with ten waiters on the slot, one of them replaying as the invalidation acts and a miss joining right
+       behind it, after which the slot must free.
+     - R4, R7, R12, R16
+     - 3.5
    * - ``+test=ring``
      - Reads and writes of every register kind, counters after reset and after clearing, ERROR for rejected
        and unmapped accesses, BUSY for a second access (also behind an invalidation under traffic), RESET
@@ -119,7 +131,7 @@ seconds on the RTL, one run at a time, about 17 seconds for all eleven.
        leaf writes: single errors in a data bit, a check bit and the parity bit are corrected and counted, a
        double error gives ECC_ERROR twice with two walks, and the repaired entry walks again.
      - R8
-     - 1.5
+     - 0.5
    * - ``+test=reset``
      - Traffic on every lane while the core reset, the ring reset and both together are applied for exactly
        40 ns at twelve offsets 5.3 ns apart across a ring access (key write or directory read or write), so
@@ -127,26 +139,177 @@ seconds on the RTL, one run at a time, about 17 seconds for all eleven.
        reset, dropped. An access follows in the first ring cycle after the release and is repeated until
        taken, then read back. Requests keep arriving across each reset.
      - R6
-     - 2.7
+     - 1.0
    * - ``+test=random +seed=1``
      - Random tables with single and double errors, random traffic, and random table changes, invalidations,
        counter reads and unmapped accesses on the ring.
      -
-     - 1.6
+     - 0.7
    * - ``+test=random +seed=2``
      - The same from another seed.
      -
-     - 2.2
+     - 0.6
+   * - ``+test=cases``
+     - The six cases of the second review, each driven into its window (below).
+     - R16 to R21
+     - 0.4
 
 The model's test cases are regenerated with ``python3 model/gen_cases.py --seed 1``.
+
+Second review cases
+-------------------
+
+Run ``cases`` drives each case of the second review (R16 to R21 in :doc:`design_review`) into its window
+from the ports. The bench cannot see the op lane, so it builds each window from rules of :doc:`plan`: under
+full-rate traffic a table operation waits exactly 64 cycles for S1, a cycle without a request lets it in at
+once, and a request that it displaces leaves no translation in its S4 slot. Key-fault requests keep S1 busy
+without touching the cache or the page slots. Each case prints one line, and the lines below are from the
+sign-off bench run of the slice at 05:12 UTC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - case
+     - window and check
+     - printed
+   * - 1
+     - An invalidation waits for S1 under key faults while page P misses into slot 0, fills, and its waiter
+       leaves, so P's cache write cannot start. A two-cycle gap lets the invalidation in, and page H, which it
+       uncaches, misses right behind it into the lowest free slot, P's. H must leave with its own frame, H
+       sent just before the gap must still hit, and the slice must count exactly two walks.
+     - P accepted at edge 4409 and left at edge 4427, H took 8 cycles before the gap and 19 after it, 2
+       walks
+   * - 2
+     - Within case 4's traffic, each relookup takes S1 after its 64-cycle wait while replays are ready,
+       beside the request that it displaces. Every request must leave once and in flow order.
+     - as case 4
+   * - 3
+     - Eight misses hold every page slot while their cache writes wait, so R1 parks slotless and R2, a hit of
+       the same flow and key, parks behind it. The key is then made invalid over the ring. Requests behind
+       them must start to fault while R1 is still parked, and both must leave before the answer.
+     - R1 left at edge 5216 with status 1, R2 at edge 5218 with status 0, first fault behind them at edge
+       5170, answer 130.8 ns after R2 left
+   * - 4
+     - Misses of four flows to unmapped pages park their next requests, and once the fault fills are in,
+       every replay sends a new hit into the queue in its place, so replays use the read port in almost
+       every cycle. A key write then displaces a request, and each relookup displaces the next. Every
+       request must leave within 6 + 2 x 64 + 32 cycles, and replays must fill at least 128 cycles in a row
+       and 90% of the 600-cycle window.
+     - 888 replays in 922 cycles, at most 302 in consecutive cycles, longest wait 157 cycles on lane 3
+   * - 5
+     - Hits only, so no page slot is in use, and a key write displaces a request. With the traffic going on,
+       that request must leave within 6 + 64 + 32 cycles. With the lane stopped right after a second
+       displacement, the lane must be empty within 64 cycles.
+     - displaced requests waited 77 cycles with traffic and 16 with the lane stopped, which was empty 13
+       cycles later
+   * - 6
+     - The neighbor sends in every cycle from before the core reset alone, and before both resets, until
+       20 cycles after their release. Every cycle's two-cycle check holds, and the transfers in and out
+       must be equal, at least 60.
+     - 65 neighbor transfers sent and 65 received across the core reset, and across both resets
+
+Each check was seen to fail once on a scratch copy of the RTL with the case's fault put back, built
+outside the repository: P walked again and H left with P's frame (case 1), requests left out of flow order
+with the replay hold-off removed and the RTL's assertions taken out (case 2), the key write was answered
+with a request still parked (case 3), a relookup waited past the bound without the forced read (case 4), the
+lane did not drain when relookups started only as a slot freed (case 5), and transfers were lost with a
+reset on the stage-1 valid (case 6).
+
+Mutants
+-------
+
+``signoff`` draws 30 mutants over all modules and 20 more in control logic, at each level. The figures
+below come from ``signoff run --only mutants``. Before is the eleven runs without ``cases`` (slice run
+of 03:39 UTC, top run of 03:58 UTC), and after is the twelve runs above (top run of 05:16 UTC, slice
+run of 05:29 UTC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - before
+     - after
+     - bar
+   * - ``atu_slice``
+     - all
+     - 27 of 30 (90%)
+     - 29 of 30 (96.7%)
+     - 85%
+   * - ``atu_slice``
+     - control
+     - 14 of 20 (70%)
+     - 16 of 20 (80%)
+     - 70%
+   * - ``atu_top``
+     - all
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+     - 85%
+   * - ``atu_top``
+     - control
+     - 18 of 20 (90%)
+     - 20 of 20 (100%)
+     - 70%
+
+With the cases run added alone (slice run of 04:14 UTC) no further mutant of the slice was caught, because
+the design already handles the windows that it builds. The survivors of the first runs (numbered as in
+``mutants/mutants.csv``) got these tests, in runs ``queue`` and ``invalidate``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - test added
+   * - slice 15
+     - a waiter that replays in the cycle in which a miss joins its re-walking slot is not counted out
+     - ``join_at_release``: ten waiters, a replay as the invalidation acts and a miss right behind it, in
+       every slot of every slice, after which the idle occupancy must read 0
+   * - slice 21
+     - the count of page slots in use in the occupancy register
+     - ``busy_slots``: one to eight misses whose cache writes wait, read back exactly
+   * - slice 98 and 108, top 101 and 103
+     - whether a slot's walk counts as out, so that an invalidation makes the slot walk again
+     - ``walk_in_flight``: an invalidation during the walk of every slot of every slice, with an exact walk
+       count
+
+These are left, and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - reason
+   * - slice 17 and 101, top 9
+     - They change only which way a full cache set gives up. Neither :doc:`interface` nor :doc:`plan`
+       fixes the replacement policy, so no port-level check can judge the choice, and every translation
+       stays correct.
+   * - slice 94, 95 and 104
+     - No output changes, by inspection. A reserved slot is free, so the branches that 94 falls through to
+       never touch its pending flag, and its out flag, which 104 clears, is already 0. A cache write is
+       selected only while it is pending and both flags clear together, so 95's idle test never sees one
+       without the other. The proof did not finish within its minute.
+   * - top 5
+     - The reset value of the op lane's wait counter is overwritten in the first cycle after reset, before
+       it is used.
+   * - top 11
+     - The ring node passes only offsets 0x000 to 0x03F and 0x100 to 0x105 to a slice, and for those the
+       mutated address bit does not change the compare with 0x100.
+   * - top 17
+     - It changes a way SRAM's output only while the SRAM is idle, which the S2 register never samples for a
+       lookup. The slice's own run sets such mutants aside, but the top is too large for that analysis.
 
 Not covered
 -----------
 
-- ``PAGES`` = 8. The review asks for the striding run at 8 and 16 outstanding pages. The bench cannot
-  override the design's parameter, so only the value the design is built with (16) is run.
+- ``PAGES`` = 16. The review asks for the striding run at 8 and 16 outstanding pages. The bench cannot
+  override the design's parameter, so only the value the design is built with (8) is run.
 - Scan. The bench holds ``scan_en`` and ``scan_in`` at 0.
-- Internal timing that the ports do not show: whether a remap hits a cache write that is still waiting, or an
-  invalidation a walk that is still outstanding, is not observed. The runs send the traffic that makes these
-  cases likely, and check the outcome rules in all of them.
-- The occupancy register is checked only when the slice is idle.
+- Internal timing that the ports do not show is built from the rules of :doc:`plan` rather than observed.
+  Whether a remap meets a cache write that is still waiting is left to traffic in run ``invalidate``. The
+  cases run and the per-slot invalidations check the walk counts, frames and waits that follow from the
+  windows they build.
+- The occupancy register is checked when the slice is idle and, for the page slots, while one to eight
+  cache writes wait.

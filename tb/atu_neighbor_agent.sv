@@ -1,6 +1,7 @@
 // Neighbor bus traffic and its two-cycle pass-through check
 module atu_neighbor_agent (
   input  logic         clk,
+  input  logic [1:0]   mode,
   output logic         in_valid,
   output logic [575:0] in_data,
   input  logic         out_valid,
@@ -78,9 +79,13 @@ module atu_neighbor_agent (
     sent_data[0] = in_data;
     edges++;
 
-    // next transfer, random data also while invalid
+    // next transfer, random data also while invalid; mode 1 sends every cycle and mode 2 never
     next_data = random_word();
-    in_valid <= ($urandom_range(0, 99) < 55);
+    case (mode)
+      2'd1: in_valid <= 1'b1;
+      2'd2: in_valid <= 1'b0;
+      default: in_valid <= ($urandom_range(0, 99) < 55);
+    endcase
     in_data <= next_data;
   end
 

@@ -70,6 +70,7 @@ module atu_top_tb;
   logic [8:0]   scan_out;
   int           neighbor_errors;
   int           neighbor_transfers;
+  logic [1:0]   neighbor_mode;
 
   atu_top dut (
     .core_clk      (core_clk),
@@ -96,6 +97,7 @@ module atu_top_tb;
 
   atu_neighbor_agent u_neighbor (
     .clk      (core_clk),
+    .mode     (neighbor_mode),
     .in_valid (nb_in_valid),
     .in_data  (nb_in_data),
     .out_valid(nb_out_valid),
@@ -349,7 +351,9 @@ module atu_top_tb;
     logic [95:0] request;
     logic [79:0] outcomes[$];
     longint      accept_edge;
+    realtime     accept_time;
     bit          hit_latency;
+    int          watch;
 
     function void allow(logic [79:0] value);
       foreach (outcomes[i]) begin
@@ -367,6 +371,7 @@ module atu_top_tb;
     bit          has_expect;
     logic [79:0] expect_value;
     bit          hit_latency;
+    int          watch;
   } stimulus_t;
 
   stimulus_t  stimulus [4][$];
@@ -400,6 +405,21 @@ module atu_top_tb;
   bit     fault_count_known [4];
   bit     fault_clear_open [4];
 
+  // Requests that a test follows by number, and per-lane limits and markers of the cases run
+  localparam int WATCHES = 9;
+
+  longint      watch_accept_edge [WATCHES];
+  longint      watch_edge [WATCHES];
+  realtime     watch_time [WATCHES];
+  logic [79:0] watch_value [WATCHES];
+  int          latency_bound [4];
+  longint      parked_edge [4];
+  int          parked_run [4];
+  int          parked_run_max [4];
+  bit          fault_armed [4];
+  longint      fault_seen_edge [4];
+  longint      gap_edge [4];
+
   // any change that a running request may meet adds the new outcome to it
   function automatic void allow_actual(int s);
     foreach (board[s][i]) begin
@@ -413,7 +433,12 @@ module atu_top_tb;
     entry = new();
     entry.request = request;
     entry.accept_edge = edge_count;
+    entry.accept_time = $realtime;
     entry.hit_latency = item.hit_latency;
+    entry.watch = item.watch;
+    if (item.watch >= 0) begin
+      watch_accept_edge[item.watch] = edge_count;
+    end
     expected = outcome(lane, request, 1'b0);
     entry.outcomes.push_back(expected);
     if (racing[lane]) begin
@@ -480,6 +505,26 @@ module atu_top_tb;
     if (latency > wait_max[lane]) begin
       wait_max[lane] = latency;
       wait_max_edge[lane] = edge_count;
+    end
+    if (latency_bound[lane] > 0 && latency > latency_bound[lane]) begin
+      fail($sformatf("lane %0d flow %03h: request accepted at edge %0d left after %0d cycles, more than %0d",
+                     lane, value[65:56], board[lane][found].accept_edge, latency, latency_bound[lane]));
+    end
+    if (board[lane][found].watch >= 0) begin
+      watch_edge[board[lane][found].watch] = edge_count;
+      watch_time[board[lane][found].watch] = $realtime;
+      watch_value[board[lane][found].watch] = value;
+    end
+    if (latency > 6) begin
+      parked_run[lane] = parked_edge[lane] == edge_count - 1 ? parked_run[lane] + 1 : 1;
+      parked_edge[lane] = edge_count;
+      if (parked_run[lane] > parked_run_max[lane]) begin
+        parked_run_max[lane] = parked_run[lane];
+      end
+    end
+    if (fault_armed[lane] && value[79:77] == KEY_FAULT) begin
+      fault_seen_edge[lane] = edge_count;
+      fault_armed[lane] = 1'b0;
     end
     if (value[79:77] != OK) begin
       fault_count[lane]++;
@@ -587,6 +632,9 @@ module atu_top_tb;
             fail($sformatf("lane %0d: tr_valid high during core reset", l));
           end
         end else begin
+          if (!tr_valid[l]) begin
+            gap_edge[l] = edge_count;
+          end
           if (tr_valid[l]) begin
             deliver(l, tr_data[80*l +: 80]);
             if (edge_count >= window_low && edge_count < window_high) begin
@@ -747,6 +795,7 @@ module atu_top_tb;
   bit          response_immediate [256];
   bit          tag_dropped [256];
   realtime     response_time [256];
+  realtime     tag_sent_time [256];
   logic [7:0]  ring_next_tag;
   int          ring_low_edges;
   realtime     ring_fell_at;
@@ -799,10 +848,35 @@ module atu_top_tb;
     if (tag_write[tag] && flit[57:56] == RING_OK && flit[31:0] != 32'd0) begin
       fail($sformatf("ring: response %h to a write carries data", flit));
     end
+    if (!immediate && tag_write[tag] && flit[57:56] == RING_OK) begin
+      drain_check(tag);
+    end
     response_valid[tag] = 1'b1;
     response_flit[tag] = flit;
     response_immediate[tag] = immediate;
     response_time[tag] = $realtime;
+  endfunction
+
+  // A key write or an invalidation is answered only once every request that its slice accepted before
+  // it has left, so none of them may still be outstanding when the answer is seen
+  function automatic void drain_check(logic [7:0] tag);
+    logic [15:0] address;
+    int          s;
+    address = tag_address[tag];
+    if (address < 16'h4000 || address >= 16'h8000) begin
+      return;
+    end
+    if (!(address[11:0] < 12'h040 || address[11:0] == 12'(INVALIDATE))) begin
+      return;
+    end
+    s = address[13:12];
+    foreach (board[s][i]) begin
+      if (board[s][i].accept_time < tag_sent_time[tag]) begin
+        fail($sformatf("ring: write to %04h answered while lane %0d still holds flow %03h accepted at edge %0d, before the write was sent",
+                       address, s, board[s][i].request[91:82], board[s][i].accept_edge));
+        break;
+      end
+    end
   endfunction
 
   always @(negedge ring_rst_n) begin
@@ -910,6 +984,7 @@ module atu_top_tb;
     tag_write[tag] = kind == KIND_WRITE;
     response_valid[tag] = 1'b0;
     tag_dropped[tag] = 1'b0;
+    tag_sent_time[tag] = $realtime;
     ring_send.push_back({4'd0, kind, 2'd0, tag, address, kind == KIND_WRITE ? data : 32'd0});
     waited = 0;
     while (!response_valid[tag] && waited < limit) begin
@@ -1211,6 +1286,16 @@ module atu_top_tb;
     value.has_expect = 1'b0;
     value.expect_value = '0;
     value.hit_latency = hit_latency;
+    value.watch = -1;
+    return value;
+  endfunction
+
+  function automatic stimulus_t watched(logic [95:0] request, int number);
+    stimulus_t value;
+    value = item(request, 0);
+    value.watch = number;
+    watch_accept_edge[number] = -1;
+    watch_edge[number] = -1;
     return value;
   endfunction
 
@@ -1281,6 +1366,7 @@ module atu_top_tb;
     ring_in_data = '0;
     scan_en = 1'b0;
     scan_in = '0;
+    neighbor_mode = 2'd0;
     staged_low = '0;
     window_low = -1;
     window_high = -1;
@@ -1315,6 +1401,7 @@ module atu_top_tb;
       response_immediate[i] = 1'b0;
       tag_dropped[i] = 1'b0;
       response_time[i] = 0;
+      tag_sent_time[i] = 0;
       dir_actual[i] = '0;
       dir_actual_written[i] = 1'b0;
     end
@@ -1349,6 +1436,16 @@ module atu_top_tb;
       fault_count[s] = 0;
       fault_count_known[s] = 1'b1;
       fault_clear_open[s] = 1'b0;
+      latency_bound[s] = 0;
+      parked_edge[s] = -1;
+      parked_run[s] = 0;
+      parked_run_max[s] = 0;
+      fault_armed[s] = 1'b0;
+      gap_edge[s] = -1;
+    end
+    for (int i = 0; i < WATCHES; i++) begin
+      watch_accept_edge[i] = -1;
+      watch_edge[i] = -1;
     end
     commit_all();
   endtask
@@ -1820,6 +1917,13 @@ module atu_top_tb;
       end
     end
 
+    // occupancy while a known number of page slots wait for their cache writes
+    for (int l = 0; l < 4; l++) begin
+      for (int slots = 1; slots <= 8; slots++) begin
+        busy_slots(l, slots, cold);
+      end
+    end
+
     // a hit right behind its own flow's miss, and misses to new pages back to back
     for (int round = 0; round < 3; round++) begin
       invalidate_all();
@@ -1840,6 +1944,24 @@ module atu_top_tb;
         end
       end
       drain(4000);
+    end
+  endtask
+
+  // Under full-rate key faults every cache write waits 64 cycles for S1, so the slots of new pages stay
+  // in use for about that long after their fills, and the occupancy read lands well inside that time
+  task automatic busy_slots(int lane, int slots, ref logic [35:0] pages[$]);
+    logic [31:0] data;
+    invalidate(lane);
+    case_start(lane, 4, 0, KEY_BAD_TAG, pages);
+    for (int i = slots - 1; i >= 0; i--) begin
+      stimulus[lane].push_front(item(keyed_request(lane, flow_of(lane, 10 + i), pages[i], 0, KEY_GOOD), 0));
+    end
+    reg_read(slice_address(lane, OCCUPANCY), data);
+    case_stop();
+    drain(2000);
+    if (data[12:8] != 5'(slots)) begin
+      fail($sformatf("slice %0d: occupancy reads %0d page slots in use, %0d misses wait for their cache writes", lane,
+                     data[12:8], slots));
     end
   endtask
 
@@ -1933,6 +2055,7 @@ module atu_top_tb;
     logic [35:0] set_pages[$];
     logic [35:0] hot[$];
     logic [35:0] unmapped[$];
+    logic [35:0] slot_pages[$];
     int          leaf_index [8];
     int          pre_cycles;
     if (!$value$plusargs("pre_cycles=%d", pre_cycles)) begin
@@ -2060,6 +2183,97 @@ module atu_top_tb;
 
     note("every cache set filled, remapped and invalidated");
     cache_sweep();
+
+    note("every page slot of every slice invalidated while its walk is out");
+    map_group('h94, 156, 1'b0);
+    map_group('h95, 157, 1'b0);
+    for (int low = 0; low < 8; low++) begin
+      slot_pages.push_back(page('h94 + low / 4, low % 4));
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        walk_in_flight(l, slot, slot_pages);
+      end
+    end
+
+    note("a waiter replays as the invalidation acts, and a miss joins the slot behind it");
+    for (int l = 0; l < 4; l++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        join_at_release(l, slot, slot_pages);
+      end
+    end
+  endtask
+
+  // Slots below the target hold filled pages whose waiters have left, and the invalidation waits for S1
+  // under full-rate key faults, so their cache writes wait too. An unmapped page passes through the target
+  // slot last, so its fault fill follows every other walk. The target page then misses into that slot, and
+  // a gap three requests later lets the invalidation in while its walk is out. The filled slots free, and
+  // the target slot drops its fill and walks again for its waiter: one walk more than misses.
+  task automatic walk_in_flight(int lane, int slot, ref logic [35:0] pages[$]);
+    logic [31:0] walks;
+    stimulus_t   opening;
+    invalidate(lane);
+    clear_slice_counters(lane);
+    case_start(lane, 4, 0, KEY_BAD_TAG, pages);
+    fork
+      invalidate(lane);
+      begin
+        wait_edges(24);
+        stimulus[lane].push_front(watched(keyed_request(lane, flow_of(lane, 9), unmapped_page(), 0, KEY_GOOD), slot));
+        for (int i = slot - 1; i >= 0; i--) begin
+          stimulus[lane].push_front(watched(keyed_request(lane, flow_of(lane, 10 + i), pages[i], 0, KEY_GOOD), i));
+        end
+        for (int i = 0; i <= slot; i++) begin
+          while (watch_edge[i] < 0) begin
+            @(posedge core_clk);
+          end
+        end
+        opening = item(keyed_request(lane, flow_of(lane, 40), pages[0], 0, KEY_BAD_TAG), 2);
+        stimulus[lane].push_front(opening);
+        for (int i = 0; i < 3; i++) begin
+          stimulus[lane].push_front(item(keyed_request(lane, flow_of(lane, 40), pages[0], 0, KEY_BAD_TAG), 0));
+        end
+        stimulus[lane].push_front(item(keyed_request(lane, flow_of(lane, 18), pages[slot], 0, KEY_GOOD), 0));
+      end
+    join
+    case_stop();
+    drain(2000);
+    reg_read(slice_address(lane, WALKS), walks);
+    if (walks != slot + 3) begin
+      fail($sformatf("slice %0d: %0d walks for %0d misses with an invalidation during the walk of slot %0d, %0d expected",
+                     lane, walks, slot + 2, slot, slot + 3));
+    end
+  endtask
+
+  // As in walk_in_flight, but the target page has ten waiters, and the gap comes while they replay one a
+  // cycle. The slot walks again for the waiters left, and a miss right behind the invalidation joins it in
+  // the cycle in which the last replay before the invalidation releases its place. The slot must still free.
+  task automatic join_at_release(int lane, int slot, ref logic [35:0] pages[$]);
+    invalidate(lane);
+    case_start(lane, 4, 0, KEY_BAD_TAG, pages);
+    fork
+      invalidate(lane);
+      begin
+        wait_edges(24);
+        for (int i = 0; i < slot; i++) begin
+          stimulus[lane].push_front(watched(keyed_request(lane, flow_of(lane, 10 + i), pages[i], 0, KEY_GOOD), i));
+        end
+        for (int i = 0; i < slot; i++) begin
+          while (watch_edge[i] < 0) begin
+            @(posedge core_clk);
+          end
+        end
+        stimulus[lane].push_front(item(keyed_request(lane, flow_of(lane, 30), pages[slot], 0, KEY_GOOD), 1));
+        for (int i = 0; i < 6; i++) begin
+          stimulus[lane].push_front(item(keyed_request(lane, flow_of(lane, 40), pages[0], 0, KEY_BAD_TAG), 0));
+        end
+        for (int i = 9; i >= 0; i--) begin
+          stimulus[lane].push_front(item(keyed_request(lane, flow_of(lane, 18 + i), pages[slot], 0, KEY_GOOD), 0));
+        end
+      end
+    join
+    case_stop();
+    drain(2000);
   endtask
 
   // Under full-rate hits every op waits 64 cycles for S1. Two blocker pages miss just ahead of the target,
@@ -2687,6 +2901,353 @@ module atu_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // cases: the second review's six cases, each driven into its own window
+
+  // Waits of a displaced request: one 64-cycle wait for S1 under traffic, or two (read port and S1) while
+  // replays hold the read port, plus 32 cycles of pipeline and handshakes; with its lane idle, the queue
+  // drains within 64 cycles
+  localparam int DISPLACED_BUSY = 6 + 64 + 32;
+  localparam int DISPLACED_SATURATED = 6 + 2 * 64 + 32;
+  localparam int DISPLACED_IDLE = 64;
+  localparam int SATURATED_CYCLES = 600;
+
+  int          case_flows;
+  int          case_key;
+  int          case_key_mode;
+  logic [35:0] case_pages[$];
+  bit          case_feed_on;
+  longint      neighbor_sent;
+  longint      neighbor_received;
+
+  always @(posedge core_clk) begin
+    if (nb_in_valid) begin
+      neighbor_sent++;
+    end
+    if (nb_out_valid) begin
+      neighbor_received++;
+    end
+  end
+
+  function automatic logic [95:0] keyed_request(int lane, logic [9:0] flow, logic [35:0] vpn, int k, int key_mode);
+    logic [11:0] tag;
+    logic [11:0] base;
+    tag = key_actual[lane][k][26:15];
+    base = key_actual[lane][k][11:0];
+    if (key_mode == KEY_BAD_TAG) begin
+      tag ^= 12'(1 << $urandom_range(0, 11));
+    end
+    return {4'($urandom), flow, base, 4'($urandom), 6'(k), tag, vpn, 12'($urandom)};
+  endfunction
+
+  // a request every cycle from case_flows flows
+  task automatic case_feeder(int lane);
+    while (case_feed_on) begin
+      while (stimulus[lane].size() < 4) begin
+        stimulus[lane].push_back(item(keyed_request(lane, flow_of(lane, 40 + $urandom_range(0, case_flows - 1)),
+                                                    pick(case_pages), case_key, case_key_mode), 0));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic case_start(int lane, int flows, int k, int key_mode, ref logic [35:0] pages[$]);
+    case_flows = flows;
+    case_key = k;
+    case_key_mode = key_mode;
+    case_pages = pages;
+    case_feed_on = 1'b1;
+    fork
+      case_feeder(lane);
+    join_none
+    wait_edges(40);
+  endtask
+
+  task automatic case_stop();
+    case_feed_on = 1'b0;
+    @(posedge core_clk);
+  endtask
+
+  // invalidated, then the hot pages cached again and every cache write done, so every page slot is free
+  task automatic case_prepare(int lane, ref logic [35:0] hot[$]);
+    invalidate(lane);
+    foreach (hot[i]) begin
+      stimulus[lane].push_back(item(keyed_request(lane, flow_of(lane, 1), hot[i], 0, KEY_GOOD), 0));
+    end
+    drain(2000);
+    wait_edges(100);
+    clear_slice_counters(lane);
+  endtask
+
+  task automatic wait_watch(int number, int limit);
+    int waited;
+    waited = 0;
+    while (watch_accept_edge[number] < 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (watch_accept_edge[number] < 0) begin
+      fail($sformatf("cases: request %0d not accepted within %0d cycles", number, limit));
+    end
+  endtask
+
+  // Case 1. Page P fills slot 0 and its waiter leaves while the invalidation waits for S1 under full-rate
+  // key faults, so P's cache write cannot start. A two-cycle gap then lets the invalidation in, and H, which
+  // it uncaches, misses right behind it and takes the lowest free slot, P's. P must not walk again, and H
+  // must get its own frame. H is also sent once just before the gap, where it must still hit.
+  task automatic case_stale_slot(ref logic [35:0] hot[$], input logic [35:0] fresh);
+    logic [31:0] walks;
+    stimulus_t   ahead;
+    stimulus_t   behind;
+    note("case 1: invalidation of a filled slot whose cache write waits");
+    case_prepare(0, hot);
+    case_start(0, 4, 0, KEY_BAD_TAG, hot);
+    fork
+      invalidate(0);
+      begin
+        wait_edges(40);
+        stimulus[0].push_front(watched(keyed_request(0, flow_of(0, 31), fresh, 0, KEY_GOOD), 0));
+        while (watch_edge[0] < 0) begin
+          @(posedge core_clk);
+        end
+        ahead = watched(keyed_request(0, flow_of(0, 32), hot[0], 0, KEY_GOOD), 1);
+        behind = watched(keyed_request(0, flow_of(0, 33), hot[0], 0, KEY_GOOD), 2);
+        behind.gap = 2;
+        stimulus[0].push_front(behind);
+        stimulus[0].push_front(ahead);
+      end
+    join
+    case_stop();
+    drain(4000);
+    reg_read(slice_address(0, WALKS), walks);
+    $display("case 1: P accepted at edge %0d and left at edge %0d, H took %0d cycles before the gap and %0d after it, %0d walks",
+             watch_accept_edge[0], watch_edge[0], watch_edge[1] - watch_accept_edge[1] + 1,
+             watch_edge[2] - watch_accept_edge[2] + 1, walks);
+    if (watch_edge[1] - watch_accept_edge[1] + 1 > 12 || watch_edge[2] - watch_accept_edge[2] + 1 <= 12) begin
+      fail("case 1: the invalidation did not act in the gap between P's replay and its cache write");
+    end
+    if (walks != 2) begin
+      fail($sformatf("case 1: slice 0 walked %0d times, once for P and once for H expected", walks));
+    end
+  endtask
+
+  // Case 3. Every page slot is busy and their cache writes queue behind one another, so R1 parks slotless
+  // and R2, a hit of its flow, parks behind it with R1's key. The key is revoked over the ring while both
+  // wait. The key write acts while they are parked (requests behind them start to fault), and its answer
+  // must not come before both have left.
+  task automatic case_key_revoke(ref logic [35:0] hot[$], ref logic [35:0] fresh[$]);
+    logic [27:0] entry;
+    realtime     answered_at;
+    note("case 3: key revoked over the ring while a request with the old key is parked");
+    case_prepare(1, hot);
+    fault_seen_edge[1] = -1;
+    case_start(1, 6, 1, KEY_GOOD, hot);
+    stimulus[1].push_front(watched(keyed_request(1, flow_of(1, 20), hot[0], 1, KEY_GOOD), 4));
+    stimulus[1].push_front(watched(keyed_request(1, flow_of(1, 20), fresh[8], 1, KEY_GOOD), 3));
+    for (int i = 7; i >= 0; i--) begin
+      stimulus[1].push_front(item(keyed_request(1, flow_of(1, 10 + i), fresh[i], 0, KEY_GOOD), 0));
+    end
+    wait_watch(4, 200);
+    fault_armed[1] = 1'b1;
+    entry = key_actual[1][1];
+    entry[27] = 1'b0;
+    write_key(1, 1, entry);
+    answered_at = response_time[ring_next_tag - 8'd1];
+    case_stop();
+    drain(4000);
+    $display("case 3: R1 left at edge %0d with status %0d, R2 at edge %0d with status %0d, first fault behind them at edge %0d, answer %0.1f ns after R2 left",
+             watch_edge[3], watch_value[3][79:77], watch_edge[4], watch_value[4][79:77], fault_seen_edge[1],
+             answered_at - watch_time[4]);
+    if (watch_edge[3] < 0 || watch_edge[4] < 0 || fault_seen_edge[1] < 0) begin
+      fail("case 3: a parked request never left or the revoked key never faulted");
+    end else begin
+      if (!(fault_seen_edge[1] < watch_edge[3])) begin
+        fail("case 3: the key write did not act while R1 was parked");
+      end
+      if (!(watch_time[3] < answered_at && watch_time[4] < answered_at)) begin
+        fail("case 3: the key write was answered before the parked requests left");
+      end
+    end
+    entry[27] = 1'b1;
+    write_key(1, 1, entry);
+  endtask
+
+  // Case 5. Hits only, so no page slot is in use, and a key write that has waited 64 cycles displaces a
+  // request. That request parks slotless and must look up again although no slot frees: within the op
+  // lane's 64-cycle bound while the hits go on, and at once when the lane stops right after it.
+  task automatic case_free_slots(ref logic [35:0] hot[$]);
+    longint first;
+    longint second;
+    int     waited;
+    note("case 5: a request displaced while every page slot is free");
+    case_prepare(2, hot);
+    case_start(2, 8, 0, KEY_GOOD, hot);
+    displace(2, 5, 7, first);
+    waited = 0;
+    while (watch_edge[5] < 0 && waited < 2 * DISPLACED_BUSY) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    case_stop();
+    drain(2000);
+    wait_edges(100);
+
+    case_start(2, 8, 0, KEY_GOOD, hot);
+    displace(2, 6, 8, second);
+    case_stop();
+    waited = 0;
+    while ((board[2].size() > 0 || !lanes_idle()) && waited < DISPLACED_IDLE) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    $display("case 5: displaced requests waited %0d cycles with traffic and %0d with the lane stopped, which was empty %0d cycles later",
+             watch_edge[5] - first + 1, watch_edge[6] - second + 1, waited);
+    if (watch_edge[5] < 0 || watch_edge[5] - first + 1 > DISPLACED_BUSY) begin
+      fail($sformatf("case 5: a request displaced under traffic with every slot free took more than %0d cycles",
+                     DISPLACED_BUSY));
+    end
+    if (board[2].size() > 0) begin
+      fail($sformatf("case 5: lane 2 still holds %0d requests %0d cycles after it stopped", board[2].size(),
+                     DISPLACED_IDLE));
+    end
+  endtask
+
+  // A key write that waits for S1 under full-rate hits displaces the request accepted five edges before the
+  // first cycle without a translation; that request is followed as number
+  function automatic longint displaced_at(int lane, int number);
+    foreach (board[lane][i]) begin
+      if (board[lane][i].accept_edge == gap_edge[lane] - 5) begin
+        board[lane][i].watch = number;
+        watch_edge[number] = -1;
+        return board[lane][i].accept_edge;
+      end
+    end
+    fail($sformatf("cases: no request of lane %0d accepted at edge %0d", lane, gap_edge[lane] - 5));
+    return -1;
+  endfunction
+
+  task automatic displace(int lane, int number, int k, output longint accepted);
+    gap_edge[lane] = -1;
+    fork
+      write_key(lane, k, key_entry(1'b1, 12'($urandom), 3'b111, 12'($urandom)));
+    join_none
+    while (gap_edge[lane] < 0) begin
+      @(posedge core_clk);
+    end
+    accepted = displaced_at(lane, number);
+  endtask
+
+  // Cases 4 and 2. Misses of four flows to unmapped pages park their next requests. Once the fault fills are
+  // in, the replays keep the queue's read port busy in every cycle, because each replay sends a new hit into
+  // the queue in its place, and a fault fill queues no cache write. Then a key write displaces one request,
+  // whose relookup must win the read port after 64 cycles and take S1 after 64 more. There it displaces
+  // the next request while a replay is ready (case 2), and so on, one relookup at a time.
+  task automatic case_saturated(ref logic [35:0] hot[$]);
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    longint      edge_before;
+    longint      edge_after;
+    note("cases 4 and 2: relookups while replays hold the read port");
+    case_prepare(3, hot);
+    parked_run_max[3] = 0;
+    case_start(3, 16, 0, KEY_GOOD, hot);
+    for (int i = 11; i >= 0; i--) begin
+      stimulus[3].push_front(item(keyed_request(3, flow_of(3, 40 + i % 4), hot[i % 4], 0, KEY_GOOD), 0));
+    end
+    for (int i = 3; i >= 0; i--) begin
+      stimulus[3].push_front(item(keyed_request(3, flow_of(3, 40 + i), unmapped_page(), 0, KEY_GOOD), 0));
+    end
+    wait_edges(100);
+    reg_read(slice_address(3, REPLAYS), replays_before);
+    edge_before = edge_count;
+    latency_bound[3] = DISPLACED_SATURATED;
+    write_key(3, 7, key_entry(1'b1, 12'($urandom), 3'b111, 12'($urandom)));
+    wait_edges(SATURATED_CYCLES);
+    reg_read(slice_address(3, REPLAYS), replays_after);
+    edge_after = edge_count;
+    case_stop();
+    drain(4000);
+    latency_bound[3] = 0;
+    $display("cases 4 and 2: %0d replays in %0d cycles, at most %0d in consecutive cycles, longest wait %0d cycles on lane 3",
+             replays_after - replays_before, edge_after - edge_before, parked_run_max[3], wait_max[3]);
+    if (parked_run_max[3] < 128 || (replays_after - replays_before) * 10 < (edge_after - edge_before) * 9) begin
+      fail("cases 4 and 2: the replays did not hold the read port");
+    end
+  endtask
+
+  // Case 6. The neighbor sends in every cycle across the ATU's own core reset, and across both resets
+  // released together. Every transfer must come out, two cycles after it went in.
+  task automatic neighbor_across(bit ring_too);
+    longint sent;
+    longint received;
+    neighbor_mode = 2'd2;
+    wait_edges(4);
+    sent = neighbor_sent;
+    received = neighbor_received;
+    neighbor_mode = 2'd1;
+    wait_edges(3);
+    core_rst_n = 1'b0;
+    if (ring_too) begin
+      ring_rst_n = 1'b0;
+    end
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_edges(20);
+    neighbor_mode = 2'd2;
+    wait_edges(4);
+    sent = neighbor_sent - sent;
+    received = neighbor_received - received;
+    if (ring_too) begin
+      $display("case 6: %0d neighbor transfers sent and %0d received across both resets", sent, received);
+    end else begin
+      $display("case 6: %0d neighbor transfers sent and %0d received across the core reset", sent, received);
+    end
+    if (sent != received || sent < 60) begin
+      fail("case 6: neighbor transfers lost across a reset");
+    end
+    neighbor_mode = 2'd0;
+  endtask
+
+  task automatic case_neighbor(ref logic [35:0] hot[$]);
+    note("case 6: neighbor bus across resets");
+    for (int l = 0; l < 4; l++) begin
+      feed_pages[l] = hot;
+      feed_flows[l] = 4;
+      feed_gap_max[l] = 2;
+    end
+    start_feeders(4'b1111);
+    wait_edges(50);
+    neighbor_across(1'b0);
+    wait_ring_usable(400);
+    neighbor_across(1'b1);
+    wait_ring_usable(400);
+    stop_feeders();
+    drain(4000);
+  endtask
+
+  task automatic test_cases();
+    logic [35:0] hot[$];
+    logic [35:0] fresh[$];
+    setup_keys();
+    map_group('hE0, 224, 1'b0);
+    for (int low = 0; low < 4; low++) begin
+      hot.push_back(page('hE0, low));
+    end
+    for (int g = 1; g < 4; g++) begin
+      map_group('hE0 + g, 224 + g, 1'b0);
+      for (int low = 0; low < 4; low++) begin
+        fresh.push_back(page('hE0 + g, low));
+      end
+    end
+    commit_views();
+    case_stale_slot(hot, fresh[9]);
+    case_key_revoke(hot, fresh);
+    case_free_slots(hot);
+    case_saturated(hot);
+    case_neighbor(hot);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // End of every run: the slices are idle, so they hold no queue entry and no page slot, and each fault
   // counter holds the faults that the bench saw delivered since it was cleared
 
@@ -2749,6 +3310,7 @@ module atu_top_tb;
       "ring": test_ring();
       "reset": test_reset();
       "random": test_random();
+      "cases": test_cases();
       default: fail($sformatf("bench: no test named %s", test_name));
     endcase
     drain(10000);

@@ -136,7 +136,7 @@ ci-checks:
 	else failed=1; fi; \
 	if $(call ci_step,synth-atu_top,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) build/atu_top/1_synth.v); then \
 	  $(call ci_step,early-atu_top,signoff run signoff/atu_top.toml --early build/atu_top/1_synth.v \
-	    -j $(CI_CHECK_JOBS) --out $(CI_OUT)/atu_top.early) || failed=1; \
+	    -D slice_views=build/atu_slice -j $(CI_CHECK_JOBS) --out $(CI_OUT)/atu_top.early) || failed=1; \
 	else failed=1; fi; \
 	$(call ci_step,own-checks-selftest,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) own-checks-selftest) || failed=1; \
 	$(call ci_step,coverage,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) coverage) || failed=1; \

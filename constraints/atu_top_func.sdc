@@ -72,6 +72,8 @@ if {[info exists ::scan_en_free]} {
   # The enable changes only between shift cycles of 10 ns, so its tree gets ten core cycles here.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+  # Into the ring domain the crossing bound below would take the enable at one core cycle instead.
+  set_max_delay -ignore_clock_latency 9430 -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # asynchronous resets

@@ -3,6 +3,9 @@ include = "signoff/atu_top.limits.toml"
 design = "designs/atu_top.json"
 patience = 4
 
+[vars]
+slice_views = "build/atu_slice/views"
+
 [files]
 synth = "build/atu_top/1_synth.v"
 odb = "build/atu_top/6_final.odb"
@@ -23,12 +26,12 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# hardened slice
+# hardened slice, from its routed views; CI's early run reads the placed slice's abstract instead
 [[macro]]
 name = "atu_slice"
-lef = "build/atu_slice/atu_slice.lef"
+lef = "$slice_views/atu_slice.lef"
 gds = "build/atu_slice/6_final.gds"
-lib = { slow = "build/atu_slice/atu_slice_ss.lib", typical = "build/atu_slice/atu_slice_tt.lib", fast = "build/atu_slice/atu_slice_ff.lib" }
+lib = { slow = "$slice_views/atu_slice_ss.lib", typical = "$slice_views/atu_slice_tt.lib", fast = "$slice_views/atu_slice_ff.lib" }
 
 # SRAM macros, with our own simulation models
 [[macro]]
@@ -104,24 +107,25 @@ from = ["u_ring_node.request_q*", "u_ring_core.acknowledge_q*", "u_ring_core.idl
 modes = ["shift"]
 reason = "in scan shift no chain crosses between the clocks and the handshake is idle"
 
-# bump sites, each rail on a 50 um pitch, on the M9 straps under them
+# Bump sites, each rail on a 50 um grid centred on the die, with VSS 25 um off VDD in x and y. A site
+# feeds the grid through the nearest M9 strap of its rail (north-south, 21.6 um pitch), so each source
+# stands on that strap's centre line at the site's height.
 [power]
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0],
-  ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0],
-  ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0],
-  ["M9", 25.0, 175.0], ["M9", 75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0], ["M9", 225.0, 175.0],
-  ["M9", 25.0, 225.0], ["M9", 75.0, 225.0], ["M9", 125.0, 225.0], ["M9", 175.0, 225.0], ["M9", 225.0, 225.0],
-  ["M9", 25.0, 275.0], ["M9", 75.0, 275.0], ["M9", 125.0, 275.0], ["M9", 175.0, 275.0], ["M9", 225.0, 275.0],
-  ["M9", 25.0, 325.0], ["M9", 75.0, 325.0], ["M9", 125.0, 325.0], ["M9", 175.0, 325.0], ["M9", 225.0, 325.0],
-  ["M9", 25.0, 375.0], ["M9", 75.0, 375.0], ["M9", 125.0, 375.0], ["M9", 175.0, 375.0], ["M9", 225.0, 375.0],
+  ["M9", 4.776, 17.86], ["M9", 47.976, 17.86], ["M9", 112.776, 17.86], ["M9", 155.976, 17.86], ["M9", 199.176, 17.86],
+  ["M9", 4.776, 67.86], ["M9", 47.976, 67.86], ["M9", 112.776, 67.86], ["M9", 155.976, 67.86], ["M9", 199.176, 67.86],
+  ["M9", 4.776, 117.86], ["M9", 47.976, 117.86], ["M9", 112.776, 117.86], ["M9", 155.976, 117.86], ["M9", 199.176, 117.86],
+  ["M9", 4.776, 167.86], ["M9", 47.976, 167.86], ["M9", 112.776, 167.86], ["M9", 155.976, 167.86], ["M9", 199.176, 167.86],
+  ["M9", 4.776, 217.86], ["M9", 47.976, 217.86], ["M9", 112.776, 217.86], ["M9", 155.976, 217.86], ["M9", 199.176, 217.86],
+  ["M9", 4.776, 267.86], ["M9", 47.976, 267.86], ["M9", 112.776, 267.86], ["M9", 155.976, 267.86], ["M9", 199.176, 267.86],
+  ["M9", 4.776, 317.86], ["M9", 47.976, 317.86], ["M9", 112.776, 317.86], ["M9", 155.976, 317.86], ["M9", 199.176, 317.86],
 ]
 sources.VSS = [
-  ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 250.0, 50.0],
-  ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0],
-  ["M9", 50.0, 150.0], ["M9", 100.0, 150.0], ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0],
-  ["M9", 50.0, 200.0], ["M9", 100.0, 200.0], ["M9", 150.0, 200.0], ["M9", 200.0, 200.0], ["M9", 250.0, 200.0],
-  ["M9", 50.0, 250.0], ["M9", 100.0, 250.0], ["M9", 150.0, 250.0], ["M9", 200.0, 250.0], ["M9", 250.0, 250.0],
-  ["M9", 50.0, 300.0], ["M9", 100.0, 300.0], ["M9", 150.0, 300.0], ["M9", 200.0, 300.0], ["M9", 250.0, 300.0],
-  ["M9", 50.0, 350.0], ["M9", 100.0, 350.0], ["M9", 150.0, 350.0], ["M9", 200.0, 350.0], ["M9", 250.0, 350.0],
+  ["M9", 24.680, 42.86], ["M9", 89.480, 42.86], ["M9", 132.680, 42.86], ["M9", 175.880, 42.86], ["M9", 219.080, 42.86],
+  ["M9", 24.680, 92.86], ["M9", 89.480, 92.86], ["M9", 132.680, 92.86], ["M9", 175.880, 92.86], ["M9", 219.080, 92.86],
+  ["M9", 24.680, 142.86], ["M9", 89.480, 142.86], ["M9", 132.680, 142.86], ["M9", 175.880, 142.86], ["M9", 219.080, 142.86],
+  ["M9", 24.680, 192.86], ["M9", 89.480, 192.86], ["M9", 132.680, 192.86], ["M9", 175.880, 192.86], ["M9", 219.080, 192.86],
+  ["M9", 24.680, 242.86], ["M9", 89.480, 242.86], ["M9", 132.680, 242.86], ["M9", 175.880, 242.86], ["M9", 219.080, 242.86],
+  ["M9", 24.680, 292.86], ["M9", 89.480, 292.86], ["M9", 132.680, 292.86], ["M9", 175.880, 292.86], ["M9", 219.080, 292.86],
+  ["M9", 24.680, 342.86], ["M9", 89.480, 342.86], ["M9", 132.680, 342.86], ["M9", 175.880, 342.86], ["M9", 219.080, 342.86],
 ]

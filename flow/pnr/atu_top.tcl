@@ -16,15 +16,24 @@ set power_straps {M5 0.12 10.8 0.3 M6 0.288 10.8 0.513 M7 0.544 10.8 1.0 M8 1.6 
 
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set placement_modes {-timing_driven}
+# The timing-driven placer's own buffers are not kept. Those placed over a slice were legalized far off
+# (a tr_data lane ran 80 um west along the south margin and back), and those on the scan nets were
+# left behind by the stitching.
+set placement_modes {-timing_driven -keep_resize_below_overflow 0}
 set place_density 0.55
 set cell_padding 1
 set slew_margin 10
-set setup_margin 0
-set max_utilization 70
+# The slew repair and legalization after timing repair took up to 45 ps from the long cfg_ and walk
+# paths, so timing repair aims 15 ps above zero.
+set setup_margin 15
+# Slices and SRAMs alone fill 63% of the core, so the ceiling for repair is set above the slice's.
+set max_utilization 75
 
 # scan
 set scan_chains {core_clk 8 ring_clk 1}
 set scan_direction north
+# Chains split by band, because the walker SRAMs leave the east columns empty over 220 um, and a chain
+# in such a column had a link of that length, timed at the core period through SI.
+set scan_split band
 set scan_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
 set sync_first_stage {*_sync.stage_q\[0\]\[0\]*}

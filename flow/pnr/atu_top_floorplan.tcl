@@ -23,6 +23,35 @@ foreach slice $slices {
   set y [expr {$y - $slice_height - $slice_channel}]
 }
 
+# Channels between slices
+# The rows across each channel are cut back to the west strip and the column, so the channels stay
+# plain. The placer had filled them with walker logic. A placement blockage is no use here, because
+# global placement counts its area inside each region as well and then diverges.
+set block [ord::get_db_block]
+set halo_dbu [ord::microns_to_dbu [lindex $macro_halo 0]]
+foreach upper [lrange $slices 0 end-1] lower [lrange $slices 1 end] {
+  set channel_south [[$lower getBBox] yMax]
+  set channel_north [[$upper getBBox] yMin]
+  set cut_west [expr {[[$lower getBBox] xMin] - $halo_dbu}]
+  set cut_east [expr {[[$lower getBBox] xMax] + $halo_dbu}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $channel_south || [$box yMax] > $channel_north} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {($cut_west - [$box xMin]) / $site_width}]
+    set east_x [expr {[$box xMin] + (($cut_east - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_width
+    odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $site_width
+  }
+}
+
 # Walker SRAMs flush with the east core edge, pins facing west toward the walker. The directory sits
 # between the two leaf halves, level with the middle of the slice column.
 set directory [insts_of fakeram_256x64]
@@ -74,6 +103,28 @@ region bus_stage1 [list $column_west [expr {$core_north - $end_band}] $core_east
 region bus_stage2_ring [list $column_west $core_south $core_east [expr {$core_south + $end_band}]] \
   {nb_out_data* nb_out_valid* u_neighbor_bus.*u_stage2_gate* u_ring_node.* u_ring_reset_sync.*}
 
+# The core side of the ring node drives the cfg_ pins of all four slices, so its registers stand beside
+# the slices' east edges at mid-height. Placed freely, they went south toward the ring node, and
+# cfg_addr to u_slice0 missed setup by up to 41 ps. The region leaves the column's first 3.24 um to
+# the scan_en buffers of the channels.
+set cfg_band 24.0
+set cfg_west [expr {$column_west + 3.24}]
+region ring_core [list $cfg_west [expr {$middle - $cfg_band}] [expr {$cfg_west + $cfg_band}] \
+  [expr {$middle + $cfg_band}]] {u_ring_core.*}
+
+# Each slice's reset register and registered walk ready stand beside the slice pin that they drive, as
+# the slice's input budgets assume, clear of the bus bands. Placed freely, they sat up to 137 um off.
+foreach slice $slices k {0 1 2 3} {
+  foreach {pin pattern} [list rst_n "slice_rst_n_q\\\[$k\\\]*" wk_ready "u_walker.u_arbiter.ready_q\\\[$k\\\]*"] {
+    set box [[$slice findITerm $pin] getBBox]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set south [expr {max($y - 5.4, $core_south + $end_band)}]
+    set north [expr {min($south + 10.8, $core_north - $end_band)}]
+    region slice${k}_$pin [list $column_west [expr {$north - 10.8}] [expr {$column_west + 3.24}] $north] \
+      [list $pattern]
+  }
+}
+
 # Request and translated-request pins stand level with the slice pins that they serve, so each lane
 # runs straight in from the west edge and straight out across the column on M6.
 proc slice_pin_y {slice pin} {
@@ -117,3 +168,65 @@ place_pin_run $control_pins M7 south [expr {$slice_x + $slice_width + 0.5}] [exp
 
 # core_clk east, mid-height on M6
 place_pin_run core_clk M6 east $middle $middle
+
+# Port buffers of the translated requests that face a walker SRAM
+# buffer_ports puts an output buffer on its port, here inside an SRAM, and the legalizer had then moved
+# those buffers into the gaps between the SRAMs, up to 35 um from the port, where a BUFx4 missed the
+# 80 ps slew limit. They are made here as BUFx12f in a strip beside the SRAM's west edge, level with
+# their port. dont_touch on the net to the port keeps buffer_ports from adding a second buffer.
+set port_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set port_strip 3.24
+foreach sram [concat $directory $leaves] side {directory leaf_north leaf_south} {
+  set box [$sram getBBox]
+  set sram_west [expr {[ord::dbu_to_microns [$box xMin]] - [lindex $macro_halo 0]}]
+  set sram_south [expr {[ord::dbu_to_microns [$box yMin]] - [lindex $macro_halo 1]}]
+  set sram_north [expr {[ord::dbu_to_microns [$box yMax]] + [lindex $macro_halo 1]}]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set port [string map {\\ {}} [$bterm getName]]
+    set pin [$bterm getBBox]
+    set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {![string match tr_* $port] || $y < $sram_south || $y > $sram_north} {
+      continue
+    }
+    set name port_buffer_[string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $port_buffer $name]
+    set port_net [$bterm getNet]
+    set inner_net [odb::dbNet_create $block ${name}_in]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation [ord::microns_to_dbu [expr {$sram_west - $port_strip}]] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    $port_net setDoNotTouch 1
+    lappend buffers $name
+  }
+  region port_buffers_$side [list [expr {$sram_west - $port_strip}] $sram_south $sram_west $sram_north] \
+    $buffers
+}
+
+# scan_en into the channels
+# Each lower slice's scan_en pin sits on its north edge in a channel, 80 um from the column, where no
+# repeater can stand. The repair had left one at 175 ps against the 80 ps limit. A BUFx16f at the
+# channel's east end drives each one, with dont_touch on the net into the channel.
+set enable_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+foreach upper [lrange $slices 0 end-1] lower [lrange $slices 1 end] k {1 2 3} {
+  set pin [$lower findITerm scan_en]
+  set name scan_enable_buffer_$k
+  set buffer [odb::dbInst_create $block $enable_buffer $name]
+  set enable_net [$pin getNet]
+  set channel_net [odb::dbNet_create $block ${name}_out]
+  $pin disconnect
+  $pin connect $channel_net
+  [$buffer findITerm A] connect $enable_net
+  [$buffer findITerm Y] connect $channel_net
+  $channel_net setDoNotTouch 1
+  set south [ord::dbu_to_microns [[$lower getBBox] yMax]]
+  set north [ord::dbu_to_microns [[$upper getBBox] yMin]]
+  $buffer setLocation [ord::microns_to_dbu $column_west] [ord::microns_to_dbu [expr {($south + $north) / 2}]]
+  $buffer setPlacementStatus PLACED
+  region scan_enable_$k [list $column_west $south [expr {$column_west + $port_strip}] $north] [list $name]
+}

@@ -36,11 +36,23 @@ proc output_net {iterm} {
   return $net
 }
 
+# A buffer tree that the placer built on the old net is removed once it drives nothing. At the top,
+# eight of them had stayed behind scan_in, on the way from the port to u_slice0.
 proc move_input {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
+  set old [$iterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
+  if {$old ne "NULL"} {
+    set driver [$old getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      drop_dangling $old
+    }
+  }
 }
 
 # Remove a net that drives nothing any more, and the cells left driving only it, back to the ports
@@ -134,6 +146,37 @@ proc order_chains {flops count direction band} {
   return $chains
 }
 
+# Bands from one end to the other, each split by x into equal parts, one a chain. Every chain then
+# crosses the whole length in a narrow strip, also where a macro leaves part of the width empty, and
+# no link jumps across the macro.
+proc order_chains_by_band {flops count direction band} {
+  set rows {}
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    set key [expr {$direction eq "south" ? -($y / $band) : $y / $band}]
+    dict lappend rows $key [list $inst $x $y]
+  }
+  set chains [lrepeat $count {}]
+  set flip 0
+  set offset 0
+  foreach key [lsort -integer [dict keys $rows]] {
+    set row [lsort -integer -index 1 [dict get $rows $key]]
+    set total [llength $row]
+    for {set c 0} {$c < $count} {incr c} {
+      set first [expr {($c * $total + $offset) / $count}]
+      set last [expr {(($c + 1) * $total + $offset) / $count - 1}]
+      set part [lrange $row $first $last]
+      if {$flip} {
+        set part [lreverse $part]
+      }
+      lset chains $c [concat [lindex $chains $c] [lmap entry $part {lindex $entry 0}]]
+    }
+    set flip [expr {!$flip}]
+    set offset [expr {($offset + $total) % $count}]
+  }
+  return $chains
+}
+
 proc is_first_sync_stage {inst} {
   set name [string map {\\ {}} [$inst getName]]
   foreach pattern $::sync_first_stage {
@@ -167,6 +210,23 @@ foreach inst [insts_of SDFH*] {
   }
 }
 
+# A pin is on scan_en when its net comes from the port, through buffers or not.
+proc from_port {net port} {
+  while {$net ne "NULL"} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+      return 1
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 # order and connect
 set scan_enable [port_net scan_en]
 set chain_file [open $build_dir/scan_chains.tsv w]
@@ -175,7 +235,8 @@ puts $chain_file "# and a block element is that block's own chain of the same nu
 puts $chain_file "# chain\tposition\telement\tkind"
 set chain 0
 foreach {clock count} $scan_chains {
-  foreach order [order_chains [dict get $scan_flops $clock] $count $scan_direction [expr {round(4.32 * $dbu)}]] {
+  set order_proc [expr {[info exists scan_split] && $scan_split eq "band" ? "order_chains_by_band" : "order_chains"}]
+  foreach order [$order_proc [dict get $scan_flops $clock] $count $scan_direction [expr {round(4.32 * $dbu)}]] {
     if {[llength $order] > 1 && [is_first_sync_stage [lindex $order end]]} {
       set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
     }
@@ -192,7 +253,10 @@ foreach {clock count} $scan_chains {
       foreach name $scan_blocks {
         set inst [$block findInst $name]
         move_input [block_pin $inst "scan_in\[$chain\]"] $net
-        move_input [block_pin $inst scan_en] $scan_enable
+        set enable_pin [block_pin $inst scan_en]
+        if {![from_port [$enable_pin getNet] scan_en]} {
+          move_input $enable_pin $scan_enable
+        }
         set net [output_net [block_pin $inst "scan_out\[$chain\]"]]
         puts $chain_file "$chain\t$position\t$name\tblock"
         incr position
@@ -205,22 +269,7 @@ foreach {clock count} $scan_chains {
 }
 close $chain_file
 
-# Clock gates must pass the clock in shift, so every ICG's SE is on scan_en, buffered or not.
-proc from_port {net port} {
-  while {$net ne "NULL"} {
-    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
-      return 1
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-    set net $next
-  }
-  return 0
-}
+# Clock gates must pass the clock in shift, so every ICG's SE is on scan_en.
 foreach inst [insts_of ICG*] {
   set se [$inst findITerm SE]
   if {![from_port [$se getNet] scan_en]} {

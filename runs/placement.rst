@@ -76,16 +76,87 @@ its paths were recorded, so the cause is not written down here. The placement of
 with +18.0 ps (+5.7 ps after a trial global route) and no overflow, on a 240.5 by 360.7 um die at exactly
 1.5:1, with 10.8 um channels between slices.
 
+On 2026-12-25 the top was placed again on a new machine, with the slot fields of the walk buffers
+sized from ``PAGES``. Each step below came from the report of the one before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (UTC)
+     - change
+     - WNS (ps)
+     - WNS after trial global route (ps)
+     - slew misses
+     - cells (no taps)
+     - SLVT
+   * - 03:58
+     - rows cut in the channels
+     - -41.5
+     - -45.9
+     - 63
+     - 34,218
+     - 13.8%
+   * - 04:34
+     - buffers for the tr ports beside the SRAMs, scan_en buffers at the channel mouths
+     - -53.4
+     - -42.0
+     - 2
+     - 29,249
+     - 9.1%
+   * - 05:03
+     - chains split by band, dangling buffer trees behind scan_in removed
+     - +2.6
+     - -41.1
+     - 2
+     - 29,260
+     - 9.1%
+   * - 05:32
+     - the placer's own buffers no longer kept
+     - -5.1
+     - -5.9
+     - 0
+     - 26,167
+     - 19.7%
+   * - 05:51
+     - a region for the ring core at mid-height beside the slices
+     - +28.4
+     - +9.2
+     - 0
+     - 26,143
+     - 18.4%
+   * - 06:16
+     - a region beside each slice's pins for its reset and ready flops
+     - +19.8
+     - +4.2
+     - 0
+     - 26,291
+     - 18.9%
+
+The 04:34 miss was a 340 um scan link from south to north across the SRAM column. SDFH has a setup arc
+on SI with no condition on SE, so the link is timed at 943 ps in func too, and the band order keeps every
+link short. At 05:51, ``cfg_addr`` to ``u_slice0`` had missed by 41 ps from a ring core placed far from
+it. The worst path of the 06:16 placement runs from ``u_walker.u_arbiter.full_q[0]`` to
+``w0_vpn_q[22]``. About 19,500 of the top's 26,291 cells are buffers and inverters. Most of them repeat
+the 576-bit neighbor bus and the request and translation lanes over up to 360 um, so the top holds
+three times the 8,951 cells of its synthesis.
+
+The placement of 06:16 passes ``make check-placed-atu_top`` (8 of 8) and the top's early sign-off with
+the placed slice's abstract (lock, placement, constrained 19 of 19, exceptions, sdc). All nine chains
+run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 hold 254 to 268 of the top's flops and four
+times 575 slice flops, and chain 8 holds the 172 ring flops.
+
+Items closed since the first placement
+--------------------------------------
+
+- The 8 unconstrained endpoints ``u_walker.u_arbiter.*slot_q[4:3]`` are gone, since the walk buffers
+  keep only the slot bits that ``PAGES`` drives.
+- The 64 slew misses at the top are 0 since 04:34.
+- The channels between slices hold no cells since 03:58. Placement blockages made global placement
+  diverge (GPL-0305), because it counts their area inside every region, so the rows there are cut.
+
 Open items at placement
 -----------------------
 
-- The top's early sign-off on the placed database finds 8 unconstrained endpoints,
-  ``u_walker.u_arbiter.*slot_q[4:3]``. They capture ``wk_slot[4:3]``, which the slice holds at 0 with
-  ``PAGES`` = 8, so the slice's timing view has no arc for those pins. The slot fields of ``wk_`` and
-  ``fl_`` should follow the slot count.
-- 64 slew misses remain at the top, 60 of them at ``tr_data`` port buffers (about 87 ps against 80 ps),
-  because the port buffers are added after global placement and stand near the slices.
-- Logic cells stand in the channels between slices (75, 64 and 52 cells) in an earlier placement, since
-  the channels have no placement blockage yet.
 - Two of the checks overlap: the placed-design check of CI and the project's floorplan-target script
   both hold utilization, outline and channels.
+- The slices' ``wk_slot[4:3]`` outputs are constant and now unread at the top.

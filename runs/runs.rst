@@ -88,3 +88,23 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - \-
      - top's own cells, see record
      - :doc:`placement`
+   * - 03:39 placement on the new machine
+     - slice
+     - placement
+     - +1.4 (-41.7)
+     - 0
+     - \-
+     - 0
+     - \-
+     - 4,308
+     - :doc:`placement`
+   * - 06:16 placement
+     - top
+     - placement
+     - +19.8 (+4.2)
+     - 0
+     - \-
+     - 0
+     - \-
+     - 3,127
+     - :doc:`placement`

@@ -299,6 +299,51 @@ Where a request meets a table change, the outcome is as follows:
 Two requests of different flows to one page, one set or one queue entry do not affect each other's
 outcome, only their timing.
 
+Cache replacement
+~~~~~~~~~~~~~~~~~
+
+Each slice caches good translations in 128 sets of four ways, and a page's set is VPN[6:0]. The cache is
+seen at the ports only in timing and in the walk counter. A request whose page is cached causes no walk,
+and without contention it leaves in exactly 6 cycles, while a request with a good key whose page is
+neither cached nor in a page slot walks. The replacement order is given here so that a test can predict
+which pages walk.
+
+A good fill is written to the lowest empty way of its set. In a full set it replaces the way that a tree
+of three bits (pseudo-LRU) points to, and every use of a way turns the tree away from that way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - points to
+     - after a use of way w
+   * - 0
+     - ways 0 and 1 (0) or ways 2 and 3 (1)
+     - the inverse of w[1]
+   * - 1
+     - way 0 (0) or way 1 (1), when bit 0 is 0
+     - the inverse of w[0] if w is 0 or 1, else unchanged
+   * - 2
+     - way 2 (0) or way 3 (1), when bit 0 is 1
+     - the inverse of w[0] if w is 2 or 3, else unchanged
+
+A request uses the way that holds its page whatever its outcome, so a request that leaves with KEY_FAULT
+or PERM_FAULT counts as well. The cache write of a fill uses the way that it fills. An invalidation
+empties every way and leaves the trees as they are.
+
+For example, pages A, B, C and D that miss one after another into an empty set take ways 0 to 3. After
+requests to B, C and D, a miss to E replaces A, and after requests to A, C and D it replaces B. In general,
+requests to the three other ways, starting with the one that shares the pair, make a way the next
+victim whatever the tree held before.
+
+A fill is written into the cache some cycles after it arrives, in a cycle in which the slice gets no new
+request. Under full-rate traffic a cache write, key write or invalidation waits 64 cycles and then takes
+the place of a request, whose lookup comes later. The order above is therefore exact for a request that
+meets no pending cache write to its set and follows a cycle without a request within the last 64 cycles
+of its lane. Otherwise the order in which the request and the writes use the tree is free, and so is the
+way that a second pending write to the set takes. Every write has been made when all requests of the
+slice have left and its lane has then been idle for 100 cycles.
+
 Neighbor bus
 ------------
 

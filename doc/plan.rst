@@ -173,6 +173,34 @@ Two rules keep relookups and replays apart:
 - Replays and relookups share the read port, and replays normally win. A relookup that has waited 64
   cycles gets the read port for one cycle, in which no replay is picked.
 
+Cache replacement
+~~~~~~~~~~~~~~~~~
+
+A cache write goes to the lowest way of its set (VPN[6:0]) whose valid bit is clear. When all four are
+valid, it replaces the way that the set's tree pseudo-LRU state points to. The state is three flip-flops
+per set. Bit 0 picks the pair (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1 picks way 0 or 1 and bit 2
+picks way 2 or 3, so the victim is way 0 + bit 1 when bit 0 is 0, and way 2 + bit 2 when it is 1.
+
+Each use of way w turns the tree away from it. Bit 0 becomes the inverse of w[1], and the bit of w's own
+pair becomes the inverse of w[0], while the other pair's bit keeps its value. Two things use a way, each
+in its own S3 cycle: a lookup (a request or a relookup) whose tag matches that valid way, whether the
+request then leaves, parks or fails its key check, and the cache write that fills it. Replays make no
+lookup and do not count. The state has no reset, and an invalidation leaves it as it is. That is safe
+because an emptied set fills from way 0 up, and the four writes that fill it rewrite all three bits
+before the state decides a victim again.
+
+The way is chosen while the write waits in the op lane's holding register, in the cycle before it takes
+S1, from the valid bits and the state of that cycle. A use whose S3 is in that cycle or later is applied
+after the choice. An earlier cache write to the same set that is still in S2 or S3 has not set its valid
+bit yet, so its way counts as taken. Such a way is skipped in the search for an empty way, and when the
+tree points at it, the new write takes the lowest way that no write in S2 or S3 is filling. This keeps
+two writes to one set that follow each other closely off the same way. Pending cache writes leave the page
+slots lowest slot first, not in the order of their fills.
+
+For example, pages A, B, C and D that miss into an empty set one after another take ways 0 to 3 and
+leave the state at 0, 0, 0. Hits on B, C and D leave it pointing at way 0 (bit 1 is 0 after B), so a
+miss to E replaces A. After hits on A, C and D instead, bit 1 is 1 and E replaces B.
+
 Invalidations and key writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -61,7 +61,8 @@ Runs
 ----
 
 Table, directory and leaf contents are random per run (from ``+seed``). Times are Verilator wall-clock
-seconds on the RTL, one run at a time, about 10 seconds for all twelve.
+seconds on the RTL from the sign-off bench run of the slice at 06:04 UTC, which runs three at a time,
+about 11 seconds for all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -75,13 +76,13 @@ seconds on the RTL, one run at a time, about 10 seconds for all twelve.
        cycles. Prints ``FIGURE translations_per_cycle`` and ``FIGURE hit_latency_cycles`` over a 1,900-cycle
        window, and the window's start and end times for power. Checks the hit and walk counters.
      - R11
-     - 0.7
+     - 0.5
    * - ``+test=replay``
      - Writes the tables of ``tests/cases/replay_tables.hex`` and sends the light, six-flow stream of
        ``tests/cases/replay_requests.hex`` with gaps, checking each result against the model's and the bench's
        function. Invalidations every few hundred cycles force more walks. Checks the fault counters exactly.
      - R5
-     - 0.6
+     - 0.4
    * - ``+test=recover``
      - On lanes 0 and 2 one flow (a quarter of the requests, a new page every fourth of them) misses at the
        full input rate while the others hit. Then the lanes send only hits, and from the 350th of them each must
@@ -89,13 +90,13 @@ seconds on the RTL, one run at a time, about 10 seconds for all twelve.
        longest replay wait. A heavier phase (a new page every fourth request, with invalidations) is reported
        only.
      - R2
-     - 0.8
+     - 0.7
    * - ``+test=stride``
      - One flow strides over 48 new pages at full rate. Then 16 flows take every slot, and a flow parks
        slotless with 16 more misses to those pages behind it, while the other lanes load the walker. Then
        every lane strides.
      - R1
-     - 0.5
+     - 0.3
    * - ``+test=queue``
      - Every lane misses on new pages at full rate until ``rq_ready`` drops, which must happen. Then, on each
        lane, one to eight misses under full-rate key faults, whose cache writes wait 64 cycles each, and an
@@ -108,7 +109,7 @@ seconds on the RTL, one run at a time, about 10 seconds for all twelve.
        permissions and tags. Then key faults mixed into a flow with misses parked: exactly three walks and
        four faults must be counted.
      - R3, R15
-     - 0.4
+     - 0.5
    * - ``+test=invalidate``
      - Eight pages of one cache set under traffic while their leaf entries are rewritten and every slice
        invalidated. A page remapped and invalidated 15 to 25 cycles after its walk, under full-rate traffic
@@ -121,17 +122,26 @@ seconds on the RTL, one run at a time, about 10 seconds for all twelve.
        acts while the slot's walk is out, with the lower slots filled and their cache writes waiting, and an
        unmapped page through the slot just before: the slice must count one walk more than misses. The same
        with ten waiters on the slot, one of them replaying as the invalidation acts and a miss joining right
-       behind it, after which the slot must free.
+       behind it, after which the slot must free. Then the replacement order in every set of every slice
+       (``replacement_order``). The emptied cache is filled way by way, and in each of four rounds requests
+       to three ways of every set, a sixth of them with a bad key tag, make the fourth way the victim, and
+       the set's fifth page misses into it. Every request to a page that must still be cached has to hit
+       in 6 cycles, and each round must count exactly 128 walks per slice. Every way of every set is the
+       victim once.
      - R4, R7, R12, R16
-     - 3.5
+     - 4.3
    * - ``+test=ring``
      - Reads and writes of every register kind, counters after reset and after clearing, ERROR for rejected
        and unmapped accesses, BUSY for a second access (also behind an invalidation under traffic), RESET
        while the core is held in reset, flits for other nodes in a quarter of the slots. SEC-DED through raw
        leaf writes: single errors in a data bit, a check bit and the parity bit are corrected and counted, a
-       double error gives ECC_ERROR twice with two walks, and the repaired entry walks again.
+       double error gives ECC_ERROR twice with two walks, and the repaired entry walks again. Every slice
+       offset one bit away from key entry 0 or 63 or from a slice register, and outside the map (61
+       offsets, 0x120 among them), is written and read in all four slices and must be answered with ERROR
+       at once. Afterwards cached pages must still hit without a walk, and the counters and keys 0 to 5
+       must read as before.
      - R8
-     - 0.5
+     - 1.0
    * - ``+test=reset``
      - Traffic on every lane while the core reset, the ring reset and both together are applied for exactly
        40 ns at twelve offsets 5.3 ns apart across a ring access (key write or directory read or write), so
@@ -139,7 +149,7 @@ seconds on the RTL, one run at a time, about 10 seconds for all twelve.
        reset, dropped. An access follows in the first ring cycle after the release and is repeated until
        taken, then read back. Requests keep arriving across each reset.
      - R6
-     - 1.0
+     - 1.2
    * - ``+test=random +seed=1``
      - Random tables with single and double errors, random traffic, and random table changes, invalidations,
        counter reads and unmapped accesses on the ring.
@@ -148,7 +158,7 @@ seconds on the RTL, one run at a time, about 10 seconds for all twelve.
    * - ``+test=random +seed=2``
      - The same from another seed.
      -
-     - 0.6
+     - 0.7
    * - ``+test=cases``
      - The six cases of the second review, each driven into its window (below).
      - R16 to R21
@@ -219,16 +229,19 @@ reset on the stage-1 valid (case 6).
 Mutants
 -------
 
-``signoff`` draws 30 mutants over all modules and 20 more in control logic, at each level. The figures
-below come from ``signoff run --only mutants``. Before is the eleven runs without ``cases`` (slice run
-of 03:39 UTC, top run of 03:58 UTC), and after is the twelve runs above (top run of 05:16 UTC, slice
-run of 05:29 UTC).
+``signoff`` draws 30 mutants over all modules and 20 more in control logic, at each level. The first
+column below is the eleven runs without ``cases`` (slice run of 03:39 UTC, top run of 03:58 UTC) and the
+second the twelve runs before the replacement and address tests (top run of 05:16 UTC, slice run of
+05:29 UTC), both from ``signoff run --only mutants``. The third is the twelve runs above, from
+``signoff run --only design,bench,mutants`` (slice run of 06:04 UTC, top run of 06:20 UTC), in which
+design and bench passed as well.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - draw
+     - eleven runs
      - before
      - after
      - bar
@@ -236,26 +249,31 @@ run of 05:29 UTC).
      - all
      - 27 of 30 (90%)
      - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
      - 85%
    * - ``atu_slice``
      - control
      - 14 of 20 (70%)
      - 16 of 20 (80%)
+     - 17 of 20 (85%)
      - 70%
    * - ``atu_top``
      - all
      - 26 of 30 (86.7%)
      - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
      - 85%
    * - ``atu_top``
      - control
      - 18 of 20 (90%)
      - 20 of 20 (100%)
+     - 20 of 20 (100%)
      - 70%
 
 With the cases run added alone (slice run of 04:14 UTC) no further mutant of the slice was caught, because
-the design already handles the windows that it builds. The survivors of the first runs (numbered as in
-``mutants/mutants.csv``) got these tests, in runs ``queue`` and ``invalidate``:
+the design already handles the windows that it builds. In the last slice run one more control mutant
+(106, the kill of a cache write in S2 by an invalidation in S3) was proved equivalent by ``signoff`` and
+redrawn. The survivors (numbered as in ``mutants/mutants.csv``) got these tests:
 
 .. list-table::
    :header-rows: 1
@@ -265,15 +283,26 @@ the design already handles the windows that it builds. The survivors of the firs
      - test added
    * - slice 15
      - a waiter that replays in the cycle in which a miss joins its re-walking slot is not counted out
-     - ``join_at_release``: ten waiters, a replay as the invalidation acts and a miss right behind it, in
-       every slot of every slice, after which the idle occupancy must read 0
+     - ``join_at_release`` in run ``invalidate``: ten waiters, a replay as the invalidation acts and a miss
+       right behind it, in every slot of every slice, after which the idle occupancy must read 0
    * - slice 21
      - the count of page slots in use in the occupancy register
-     - ``busy_slots``: one to eight misses whose cache writes wait, read back exactly
+     - ``busy_slots`` in run ``queue``: one to eight misses whose cache writes wait, read back exactly
    * - slice 98 and 108, top 101 and 103
      - whether a slot's walk counts as out, so that an invalidation makes the slot walk again
-     - ``walk_in_flight``: an invalidation during the walk of every slot of every slice, with an exact walk
-       count
+     - ``walk_in_flight`` in run ``invalidate``: an invalidation during the walk of every slot of every
+       slice, with an exact walk count
+   * - slice 17, top 9
+     - one bit of one set's replacement tree inverted (set 69 of the slice) or stuck at 1 (set 58 of
+       ``u_slice2``)
+     - ``replacement_order`` in run ``invalidate``, which makes every way of every set the victim once.
+       Both now fail there, with hits that take up to 19 cycles where 6 are required.
+   * - slice 101
+     - every set's tree updated in each cycle in which that set is not used, and left alone when it is
+     - the same, caught the same way
+   * - top 11
+     - a slice decodes offset 0x120 as the invalidation register
+     - the 61 unmapped neighbor offsets in run ``ring``, which do not catch it (below)
 
 These are left, and why:
 
@@ -282,24 +311,49 @@ These are left, and why:
 
    * - survivor
      - reason
-   * - slice 17 and 101, top 9
-     - They change only which way a full cache set gives up. Neither :doc:`interface` nor :doc:`plan`
-       fixes the replacement policy, so no port-level check can judge the choice, and every translation
-       stays correct.
-   * - slice 94, 95 and 104
-     - No output changes, by inspection. A reserved slot is free, so the branches that 94 falls through to
-       never touch its pending flag, and its out flag, which 104 clears, is already 0. A cache write is
-       selected only while it is pending and both flags clear together, so 95's idle test never sees one
-       without the other. The proof did not finish within its minute.
+   * - slice 94 and 104
+     - No output changes, by the following argument. Both act only in the cycle in which slot 2 (94) or
+       slot 3 (104) is reserved for a relookup, and the reservation goes through the free-slot pointer. The
+       pointer names only free slots, because a slot leaves the free state only by a take or a reservation
+       through the pointer, and the pointer moves on at the same edge. A free slot has its walk, filled,
+       pending and out flags clear and is not in the walk request register, since a slot frees only after
+       its fill has come back or when it never walked. Mutant 94 lets ``pending_q`` of the reserved slot
+       follow the later branches of the slot's update, and each of them needs the walk or the filled flag,
+       so ``pending_q`` keeps its 0. Mutant 104 writes 0 to ``out_q``, which is already 0, and no walk of
+       the slot can be sent in that cycle.
+   * - slice 95
+     - No output changes, by the following argument. The mutant drops ``!selected_q`` from the idle test of
+       slot 3, which frees a filled slot. A slot's cache write is selected only while it is pending (the
+       candidates are ``pending_q & ~selected_q``), and the two flags are cleared together when the write is
+       done or an invalidation meets the filled slot. The only other place that clears ``pending_q`` is a
+       kept fill, which finds the slot walking, and a slot only starts to walk with both flags clear. So
+       ``selected_q`` is never set without ``pending_q``, and the idle test has the same value either way.
    * - top 5
-     - The reset value of the op lane's wait counter is overwritten in the first cycle after reset, before
-       it is used.
+     - Proved equivalent. The reset value of the op lane's wait counter is overwritten in the first cycle
+       after reset, because the ready flag is reset too and the counter only counts while it is set. The
+       proof put ``atu_slice_ops`` and a copy with the mutated reset value side by side on the same free
+       inputs, from a start of zeros with a latch model of the clock gate, and SymbiYosys (abc pdr) proved
+       every output equal in every cycle in 36 s. With the ready flag's reset value changed instead, the
+       same setup fails at step 1. The setup was run outside the repository.
    * - top 11
-     - The ring node passes only offsets 0x000 to 0x03F and 0x100 to 0x105 to a slice, and for those the
-       mutated address bit does not change the compare with 0x100.
+     - The ring node answers every address outside the map with ERROR at once and loads its held access
+       only for a known address, so a slice sees ``cfg_valid`` only with offsets 0x000 to 0x03F and 0x100
+       to 0x105. For those the mutated compare gives the same result, because bit 5 is 0 at 0x100 to 0x105
+       and bit 8 is 0 at the key entries. Run ``ring`` now checks 0x4120 to 0x7120 and the other unmapped
+       neighbors. A scratch copy of the RTL built outside the repository, with the node also passing 0x120
+       and the mutated compare, fails that check: the accesses were not answered at once, and the cached
+       pages walked again because the writes had invalidated the slices.
    * - top 17
-     - It changes a way SRAM's output only while the SRAM is idle, which the S2 register never samples for a
-       lookup. The slice's own run sets such mutants aside, but the top is too large for that analysis.
+     - It changes a way SRAM's output only while the SRAM is idle. S3 only looks at way data that the S2
+       register captured in the cycle after an enabled read, and a write cycle also reads, so the changed
+       bit is never used. The slice's own run sets such mutants aside, but the top is too large for that
+       analysis.
+
+We also put mutants 94, 95 and 104 against ``atu_slice_pages`` alone in the same kind of side-by-side
+setup. All three fail there, because free inputs make sequences that the slice never makes and that the
+arguments above rule out (such as a reservation or a fill for a slot in the wrong state). The proof of
+the whole slice that ``signoff`` tries did not finish within its minute, so these three rest on the
+arguments.
 
 Not covered
 -----------
@@ -313,3 +367,6 @@ Not covered
   windows they build.
 - The occupancy register is checked when the slice is idle and, for the page slots, while one to eight
   cache writes wait.
+- The replacement order is checked only with every cache write made before the next request to its set.
+  Where :doc:`interface` leaves the order free (a pending write that meets requests to its set, or two
+  pending writes to one set), nothing is checked.

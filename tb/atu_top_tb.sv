@@ -2382,6 +2382,7 @@ module atu_top_tb;
     end
     sweep_pass(pages, 1'b1);
     check_sweep_counters(pages.size());
+    replacement_order(low_entry, row);
 
     // new frames in every entry, the bits of the first entries inverted, and one entry invalid
     for (int e = 0; e < 8; e++) begin
@@ -2403,6 +2404,143 @@ module atu_top_tb;
     reg_check(UNCORRECTABLE_ERRORS, 0, "uncorrectable errors after walks of clean leaf entries");
   endtask
 
+  // Replacement order in every set of every slice. The cache starts empty and four waves of misses fill
+  // the ways in order. Each of four rounds then touches the other three ways of a chosen way, its
+  // partner in the pair first, so that the chosen way becomes the victim whatever the tree held before,
+  // and a miss brings the set's fifth page into it. Touches are timed hits, so a page evicted in place of
+  // the victim shows as a walk and a late hit. The chosen way moves on each round, so that every way of
+  // every set is the victim once, with each tree bit at both values.
+  task automatic replacement_order(logic [63:0] low_entry, int row);
+    logic [35:0] choices [128][5];
+    int          way_page [4][128][4];
+    int          absent [4][128];
+    int          order [$];
+
+    // a fifth page in every set, from directory entries 128 to 159
+    reg_write(16'(2 * 128), low_entry[31:0]);
+    for (int i = 128; i < 160; i++) begin
+      logic [63:0] entry;
+      entry = {1'b1, region, 9'(row + 256 * (i % 2)), low_entry[27:0]};
+      reg_write(16'(2 * i + 1), entry[63:32]);
+    end
+    for (int set = 0; set < 128; set++) begin
+      for (int k = 0; k < 4; k++) begin
+        choices[set][k] = page(set / 4 + 32 * k, set % 4);
+      end
+      choices[set][4] = page(128 + set / 4, set % 4);
+    end
+    for (int set = 0; set < 128; set++) begin
+      order.push_back(set);
+    end
+    invalidate_all();
+    for (int s = 0; s < 4; s++) begin
+      clear_slice_counters(s);
+    end
+
+    // an empty set fills from way 0 up
+    for (int k = 0; k < 4; k++) begin
+      for (int l = 0; l < 4; l++) begin
+        order.shuffle();
+        foreach (order[n]) begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 7)), choices[order[n]][k],
+                                                  KEY_GOOD, 4'($urandom)), 2));
+        end
+      end
+      drain(20000);
+      wait_edges(100);
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int set = 0; set < 128; set++) begin
+        for (int k = 0; k < 4; k++) begin
+          way_page[l][set][k] = k;
+        end
+        absent[l][set] = 4;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      reg_check(slice_address(s, WALKS), 512, $sformatf("walks of slice %0d filling every way", s));
+      reg_write(slice_address(s, WALKS), $urandom);
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      for (int l = 0; l < 4; l++) begin
+        order.shuffle();
+        foreach (order[n]) begin
+          int set;
+          int victim;
+          int touches [$];
+          set = order[n];
+          victim = (round + set + l) % 4;
+          repeat ($urandom_range(0, 2)) begin
+            touches.push_back($urandom_range(0, 3));
+          end
+          touches.push_back(victim ^ 1);
+          if ($urandom_range(0, 1) == 0) begin
+            touches.push_back(victim ^ 2);
+            touches.push_back(victim ^ 3);
+          end else begin
+            touches.push_back(victim ^ 3);
+            touches.push_back(victim ^ 2);
+          end
+
+          // A lookup that fails its key check still counts as a use of the way it matches
+          foreach (touches[t]) begin
+            int key_mode;
+            key_mode = $urandom_range(0, 5) == 0 ? KEY_BAD_TAG : KEY_GOOD;
+            stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 7)),
+                                                    choices[set][way_page[l][set][touches[t]]], key_mode,
+                                                    4'($urandom)), 0, 1'b1));
+          end
+        end
+      end
+      drain(20000);
+      wait_edges(20);
+
+      // the set's absent page misses and replaces the victim
+      for (int l = 0; l < 4; l++) begin
+        order.shuffle();
+        foreach (order[n]) begin
+          logic [35:0] vpn;
+          vpn = choices[order[n]][absent[l][order[n]]];
+          stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 7)), vpn, KEY_GOOD, 4'($urandom)), 2));
+        end
+      end
+      drain(20000);
+      wait_edges(100);
+      for (int s = 0; s < 4; s++) begin
+        reg_check(slice_address(s, WALKS), 128, $sformatf("walks of slice %0d in replacement round %0d", s, round));
+        reg_write(slice_address(s, WALKS), $urandom);
+      end
+      for (int l = 0; l < 4; l++) begin
+        for (int set = 0; set < 128; set++) begin
+          int victim;
+          int evicted;
+          victim = (round + set + l) % 4;
+          evicted = way_page[l][set][victim];
+          way_page[l][set][victim] = absent[l][set];
+          absent[l][set] = evicted;
+        end
+      end
+    end
+
+    // every page that should still be cached hits
+    for (int l = 0; l < 4; l++) begin
+      order.shuffle();
+      foreach (order[n]) begin
+        for (int w = 0; w < 4; w++) begin
+          logic [35:0] vpn;
+          vpn = choices[order[n]][way_page[l][order[n]][w]];
+          stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 7)), vpn, KEY_GOOD, 4'($urandom)), 0,
+                                     1'b1));
+        end
+      end
+    end
+    drain(20000);
+    for (int s = 0; s < 4; s++) begin
+      reg_check(slice_address(s, WALKS), 0, $sformatf("walks of slice %0d over the pages left cached", s));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // ring: every register kind, immediate answers, SEC-DED through the ring, counters, RESET
 
@@ -2416,8 +2554,14 @@ module atu_top_tb;
     logic [63:0] good [4];
     logic [63:0] stored [4];
     logic [35:0] mapped[$];
+    int          slice_registers[$];
+    bit          neighbor_seen[int];
+    logic [1:0]  access_kinds[2];
     ring_pass_percent = 25;
     setup_keys();
+
+    slice_registers = '{'h000, 'h03F, INVALIDATE, HITS, WALKS, REPLAYS, FAULTS, OCCUPANCY};
+    access_kinds = '{KIND_WRITE, KIND_READ};
 
     // directory, leaf and key entries read back as written
     entry = {$urandom, $urandom};
@@ -2549,6 +2693,48 @@ module atu_top_tb;
     reg_check(slice_address(1, WALKS), 3, "walks of slice 1");
     reg_check(slice_address(1, REPLAYS), 3, "replays of slice 1");
     reg_check(slice_address(1, FAULTS), 2, "faults of slice 1");
+
+    // Every slice offset one bit away from the first or last key entry or from a slice register, and
+    // outside the map, is answered with ERROR at once. Afterwards the cached pages must still hit without a
+    // walk, and the counters and keys must hold, so none of those writes reached a register.
+    warm(mapped, 4'b1111);
+    for (int s = 0; s < 4; s++) begin
+      clear_slice_counters(s);
+    end
+    foreach (slice_registers[r]) begin
+      for (int b = 0; b < 12; b++) begin
+        int offset;
+        offset = slice_registers[r] ^ (1 << b);
+        if (!(offset < 'h40 || (offset >= INVALIDATE && offset <= OCCUPANCY))) begin
+          neighbor_seen[offset] = 1'b1;
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      foreach (neighbor_seen[offset]) begin
+        foreach (access_kinds[i]) begin
+          ring_access(access_kinds[i], slice_address(s, offset), $urandom, 400, answered, status, data, immediate);
+          if (!answered || status != RING_ERROR || !immediate) begin
+            fail($sformatf("ring: %s of %04h answered %0d, status %0d, at once %0d; expected ERROR at once",
+                           access_kinds[i] == KIND_WRITE ? "write" : "read", slice_address(s, offset), answered,
+                           status, immediate));
+          end
+        end
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      foreach (mapped[p]) begin
+        stimulus[l].push_back(item(make_request(l, flow_of(l, p), mapped[p], KEY_GOOD, 4'b0000), 0, 1'b1));
+      end
+    end
+    drain(2000);
+    for (int s = 0; s < 4; s++) begin
+      reg_check(slice_address(s, HITS), mapped.size(), $sformatf("hits of slice %0d after the unmapped writes", s));
+      reg_check(slice_address(s, WALKS), 0, $sformatf("walks of slice %0d after the unmapped writes", s));
+      for (int k = 0; k < 6; k++) begin
+        reg_check(slice_address(s, k), {4'd0, key_actual[s][k]}, $sformatf("key entry %0d of slice %0d", k, s));
+      end
+    end
 
     // a long access under traffic, and BUSY while it is held
     feed_pages[0] = mapped;

@@ -95,3 +95,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after placement"
+
+# port bits that the slice never drives or reads at its size
+[[allow]]
+what = "constant_output"
+names = ["wk_slot[3]", "wk_slot[4]"]
+reason = "slot numbers are five bits wide for up to 24 page slots, and with PAGES = 8 the upper two are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_status[0]"]
+reason = "a slice answers OK (0) or ERROR (2); BUSY (1) comes only from the ring node"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "key-table entries and the registers that the ring writes are 28 bits wide, and the ring bus is 32"

@@ -1,0 +1,76 @@
+# Final database: fill, supplies, DEF, netlist, GDS and parasitics
+
+set session_corners {slow fast}
+source [file join [file dirname [info script]] corners.tcl]
+source $pnr_dir/$level.tcl
+source $::env(GRADE_DIR)/cts.tcl
+
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build_dir/5_route.odb"}]
+set ::clock_tree_built 1
+read_timing
+# scan_en is constant in both sign-off modes, so it has no hold check.
+set_false_path -hold -from [get_ports scan_en]
+set block [ord::get_db_block]
+
+# fill
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires. Every
+# flavour is listed, since each threshold voltage's implant needs fillers of its own.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement
+global_connect
+
+write_stage 6_final
+write_def $build_dir/6_final.def
+
+# Taps and fillers have no function, so the netlist leaves them out.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build_dir/6_final.v
+
+# layout stream
+# The DEF reader takes its LEF files from a technology file, relative to the DEF's folder, so a
+# run-time copy of the platform's names them by absolute path. The kit's SRAMs have no layout and stay
+# empty cells.
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+# The SDC's derate group reuses the name srams, so the macros' LEFs are found from the masters.
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  if {[file exists $platform/lef/$master.lef]} {
+    lappend lefs $platform/lef/$master.lef
+  }
+}
+lappend lefs {*}[lmap lef [env_list BLOCK_LEFS] {file normalize $lef}]
+set stream [open $platform/KLayout/asap7.lyt]
+set technology [read $stream]
+close $stream
+regsub {<lef-files>.*?</lef-files>} $technology [join [lmap lef $lefs {string cat <lef-files> $lef </lef-files>}] ""] technology
+set stream [open $build_dir/klayout.lyt w]
+puts -nonewline $stream $technology
+close $stream
+
+set layouts [lmap vt {R L SL} {string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
+lappend layouts {*}[lmap gds [env_list BLOCK_GDS] {file normalize $gds}]
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz -rd tech_file=$build_dir/klayout.lyt -rd layer_map= -rd in_def=$build_dir/6_final.def \
+  -rd design_name=$level -rd in_files=[join $layouts " "] -rd seal_file= -rd out_file=$build_dir/6_final.gds \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# parasitics
+# Extraction replaces the router's patches in the session, so it comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner $session_corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+set stage 6_final
+source $pnr_dir/report_stage.tcl

@@ -1,0 +1,104 @@
+# Routing: global route, repair at SS and FF on its parasitics, detailed route
+
+set session_corners {slow fast}
+source [file join [file dirname [info script]] corners.tcl]
+source $pnr_dir/$level.tcl
+source $::env(GRADE_DIR)/cts.tcl
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_timing
+# scan_en is constant in both sign-off modes, so it has no hold check.
+set_false_path -hold -from [get_ports scan_en]
+set_dont_use $dont_use
+
+# Trunk nets, those above the last buffer level, keep to the trunk layers. Leaf nets take any layer.
+set trunk_layers $grade_clock_trunk_layers($level)
+set_wire_rc -clock -layer [lindex $trunk_layers 0]
+set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
+
+# global route
+set route_settings {
+  atu_slice {M2-M3 0.30 M4-M6 0.20}
+  atu_top {M2-M3 0.30 M4-M7 0.20}
+}
+foreach {layers adjustment} [dict get $route_settings $level] {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt
+estimate_parasitics -global_routing
+utl::info FLW 140 "Global route: setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps,\
+  hold WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps before repair."
+
+# repair at SS and FF on the global route's parasitics
+set hold_margin 8
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+write_stage 5_1_grt
+set stage 5_1_grt
+source $pnr_dir/report_stage.tcl
+
+# Global route stops on overflow, so the reports hold what the last incremental round left.
+set overflow 0
+foreach name {5_1_congestion 5_1_congestion_repair 5_1_congestion_timing} {
+  if {[file exists $build_dir/$name.rpt]} {
+    set stream [open $build_dir/$name.rpt]
+    set overflow [regexp -all {overflow} [read $stream]]
+    close $stream
+  }
+}
+set report [open $build_dir/5_1_grt.rpt a]
+puts $report [format "%-48s %s" "global route overflow (congested gcells)" $overflow]
+close $report
+
+# Detailed routing starts only from a global route that is nearly met, because the router does not
+# mend timing and takes most of the run.
+set setup_floor_ps -20
+set hold_floor_ps -2
+set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+if {$setup_wns < $setup_floor_ps || $hold_wns < $hold_floor_ps} {
+  utl::error FLW 141 [format "Global route misses by too much for detailed routing (setup %.1f ps, hold %.1f ps)." \
+    $setup_wns $hold_wns]
+}
+
+# detailed route
+# The layers come from set_routing_layers above.
+detailed_route -output_drc $build_dir/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $build_dir/5_route_antennas.rpt
+if {![design_is_routed]} {
+  utl::error FLW 142 "Detailed routing left nets unrouted."
+}
+
+write_stage 5_route
+
+# Extraction replaces the router's patches in the session, so it comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner $session_corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+set stage 5_route
+source $pnr_dir/report_stage.tcl
+
+set stream [open $build_dir/5_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
+set report [open $build_dir/5_route.rpt a]
+puts $report [format "%-48s %s" "routing violations" $violations]
+close $report

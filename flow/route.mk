@@ -1,0 +1,79 @@
+# Clock tree, routing, final database and hand-off views, included by the Makefile
+#
+#   make cts-LEVEL     build/LEVEL/4_cts.odb and 4_cts.rpt
+#   make route-LEVEL   build/LEVEL/5_1_grt.odb, 5_route.odb and their reports
+#   make final-LEVEL   build/LEVEL/6_final.odb, .def, .v, .gds, .spef and pictures
+#   make views-LEVEL   build/LEVEL/views/: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, DEF, SDC by mode
+#
+# The top reads the routed slice through its views, one Liberty file a corner.
+
+SLICE_VIEWS := build/atu_slice/views
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/atu_slice_ss.lib $(SLICE_VIEWS)/atu_slice_tt.lib $(SLICE_VIEWS)/atu_slice_ff.lib \
+  $(SLICE_VIEWS)/atu_slice.gds
+
+route_env = $(call pnr_env,$(1)) $(if $(filter atu_top,$(1)),BLOCK_LEFS=$(SLICE_VIEWS)/atu_slice.lef \
+  BLOCK_LIBS_SLOW=$(SLICE_VIEWS)/atu_slice_ss.lib BLOCK_LIBS_TYPICAL=$(SLICE_VIEWS)/atu_slice_tt.lib \
+  BLOCK_LIBS_FAST=$(SLICE_VIEWS)/atu_slice_ff.lib BLOCK_GDS=$(SLICE_VIEWS)/atu_slice.gds)
+
+route_common = $(call pnr_common,$(1)) build/grade/cts.tcl $(PNR)/corners.tcl $(PNR)/report_stage.tcl \
+  $(if $(filter atu_top,$(1)),build/atu_slice/.views.sha256)
+
+route_picture = $(PYTHON_EXE) $(PNR)/picture.py build/$(1)/$(2).def build/$(1)/$(2).png $(PLATFORM_DIR) \
+  $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef)
+clock_picture = $(PYTHON_EXE) $(PNR)/picture_clock.py build/$(1)/$(2).def build/$(1)/$(2)_clock.png $(PLATFORM_DIR) \
+  $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef)
+
+define route_level
+# clock tree, and repair at SS and FF
+build/$(1)/.cts.sha256: build/$(1)/3_place.odb $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef) FORCE
+	@$$(STAMP) $$@ build/$(1)/.place.sha256 $$(call route_common,$(1)) $(PNR)/cts.tcl
+
+build/$(1)/4_cts.odb: build/$(1)/.cts.sha256
+	$$(call route_env,$(1)) $$(OPENROAD) $(PNR)/cts.tcl 2>&1 | tee build/$(1)/4_cts.log
+	cat build/$(1)/4_cts.rpt
+
+cts-$(1): build/$(1)/4_cts.odb
+
+# global route, repair, detailed route
+build/$(1)/.route.sha256: build/$(1)/4_cts.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/.cts.sha256 $$(call route_common,$(1)) $(PNR)/route.tcl -t "threads=$$(NUM_THREADS)"
+
+build/$(1)/5_route.odb: build/$(1)/.route.sha256
+	$$(call route_env,$(1)) $$(OPENROAD) $(PNR)/route.tcl 2>&1 | tee build/$(1)/5_route.log
+	cat build/$(1)/5_1_grt.rpt build/$(1)/5_route.rpt
+
+route-$(1): build/$(1)/5_route.odb
+
+# fill, final database, DEF, netlist, GDS and parasitics
+build/$(1)/.final.sha256: build/$(1)/5_route.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/.route.sha256 $$(call route_common,$(1)) $(PNR)/final.tcl
+
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.gds build/$(1)/6_final.spef &: \
+  build/$(1)/.final.sha256
+	$$(call route_env,$(1)) $$(OPENROAD) $(PNR)/final.tcl 2>&1 | tee build/$(1)/6_final.log
+	$$(call route_picture,$(1),6_final)
+	$$(call clock_picture,$(1),6_final)
+	cat build/$(1)/6_final.rpt
+
+final-$(1): build/$(1)/6_final.gds
+
+# hand-off views, one kind a session
+build/$(1)/.views.sha256: build/$(1)/6_final.gds FORCE
+	@$$(STAMP) $$@ build/$(1)/.final.sha256 $$(call route_common,$(1)) $(PNR)/views.tcl \
+	  constraints/$(1)_shift.sdc
+
+build/$(1)/views/$(1).lef: build/$(1)/.views.sha256
+	mkdir -p build/$(1)/views
+	for view in lef func shift slow typical fast; do \
+	  $$(call route_env,$(1)) VIEW=$$$$view $$(OPENROAD) $(PNR)/views.tcl > build/$(1)/views/$$$$view.log 2>&1 \
+	    || { tail -20 build/$(1)/views/$$$$view.log; exit 1; }; \
+	done
+	ls -l build/$(1)/views
+
+views-$(1): build/$(1)/views/$(1).lef
+
+.PHONY: cts-$(1) route-$(1) final-$(1) views-$(1)
+endef
+$(foreach level,$(LEVEL),$(eval $(call route_level,$(level))))
+
+$(SLICE_VIEW_FILES): build/atu_slice/views/atu_slice.lef

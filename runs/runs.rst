@@ -108,3 +108,33 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - \-
      - 3,127
      - :doc:`placement`
+   * - 05:25 clock tree
+     - slice
+     - clock tree
+     - -0.5
+     - -0.6
+     - +3.7
+     - \-
+     - \-
+     - 4,645
+     - :doc:`route`
+   * - 06:03 global route
+     - slice
+     - global route
+     - -6.5
+     - -99.9
+     - +3.2
+     - 0
+     - \-
+     - 4,683
+     - :doc:`route`
+   * - 06:29 detailed route
+     - slice
+     - GDS
+     - -7.0 (sign-off -6.95)
+     - -42.7
+     - +2.3
+     - 0
+     - 0
+     - 4,683
+     - :doc:`route`

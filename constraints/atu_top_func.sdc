@@ -13,14 +13,6 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 # long-life grade
 source [file join [file dirname [info script]] long_life.sdc]
 
-# hardened slices
-# Their timing views are written at the long-life grade, so their arcs are not derated a second time.
-set slices [get_lib_cells -quiet */atu_slice]
-if {[llength $slices]} {
-  set_timing_derate -late -cell_delay 1.0 $slices
-  set_timing_derate -early -cell_delay 1.0 $slices
-}
-
 # scan enable
 # Held low for functional timing. The flow leaves it free (::scan_en_free) so that shift paths get hold repair.
 if {![info exists ::scan_en_free]} {

@@ -2,6 +2,7 @@
 #
 #   make cts-LEVEL     build/LEVEL/4_cts.odb and 4_cts.rpt
 #   make route-LEVEL   build/LEVEL/5_1_grt.odb, 5_route.odb and their reports
+#   make eco-LEVEL     build/LEVEL/5_2_eco.odb, a repair of the routed database (levels in ECO_LEVELS)
 #   make final-LEVEL   build/LEVEL/6_final.odb, .def, .v, .gds, .spef and pictures
 #   make views-LEVEL   build/LEVEL/views/: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, DEF, SDC by mode
 #
@@ -22,6 +23,12 @@ route_picture = $(PYTHON_EXE) $(PNR)/picture.py build/$(1)/$(2).def build/$(1)/$
   $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef)
 clock_picture = $(PYTHON_EXE) $(PNR)/picture_clock.py build/$(1)/$(2).def build/$(1)/$(2)_clock.png $(PLATFORM_DIR) \
   $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef)
+
+# Levels whose final database starts from a post-route repair (make eco-LEVEL) rather than from
+# 5_route.odb. None by default: give ECO_LEVELS=LEVEL on the command line.
+ECO_LEVELS :=
+routed_db = build/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_2_eco,5_route).odb
+routed_stamp = build/$(1)/.$(if $(filter $(1),$(ECO_LEVELS)),eco,route).sha256
 
 define route_level
 # clock tree, and repair at SS and FF
@@ -44,13 +51,24 @@ build/$(1)/5_route.odb: build/$(1)/.route.sha256
 
 route-$(1): build/$(1)/5_route.odb
 
+# post-route repair of slew, setup and hold, with its own detailed route
+build/$(1)/.eco.sha256: build/$(1)/5_route.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/.route.sha256 $$(call route_common,$(1)) $(PNR)/eco.tcl -t "threads=$$(NUM_THREADS)"
+
+build/$(1)/5_2_eco.odb: build/$(1)/.eco.sha256
+	$$(call route_env,$(1)) $$(OPENROAD) $(PNR)/eco.tcl 2>&1 | tee build/$(1)/5_2_eco.log
+	cat build/$(1)/5_2_eco.rpt
+
+eco-$(1): build/$(1)/5_2_eco.odb
+
 # fill, final database, DEF, netlist, GDS and parasitics
-build/$(1)/.final.sha256: build/$(1)/5_route.odb FORCE
-	@$$(STAMP) $$@ build/$(1)/.route.sha256 $$(call route_common,$(1)) $(PNR)/final.tcl
+build/$(1)/.final.sha256: $(call routed_db,$(1)) FORCE
+	@$$(STAMP) $$@ $(call routed_stamp,$(1)) $$(call route_common,$(1)) $(PNR)/final.tcl
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.gds build/$(1)/6_final.spef &: \
   build/$(1)/.final.sha256
-	$$(call route_env,$(1)) $$(OPENROAD) $(PNR)/final.tcl 2>&1 | tee build/$(1)/6_final.log
+	$$(call route_env,$(1)) $(if $(filter $(1),$(ECO_LEVELS)),ROUTED_DB=$(call routed_db,$(1))) \
+	  $$(OPENROAD) $(PNR)/final.tcl 2>&1 | tee build/$(1)/6_final.log
 	$$(call route_picture,$(1),6_final)
 	$$(call clock_picture,$(1),6_final)
 	cat build/$(1)/6_final.rpt
@@ -72,7 +90,7 @@ build/$(1)/views/$(1).lef: build/$(1)/.views.sha256
 
 views-$(1): build/$(1)/views/$(1).lef
 
-.PHONY: cts-$(1) route-$(1) final-$(1) views-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)
 endef
 $(foreach level,$(LEVEL),$(eval $(call route_level,$(level))))
 

@@ -15,3 +15,26 @@ foreach corner $session_corners {
     read_liberty -corner $corner $lib
   }
 }
+
+# Clock tree paths of the hardened blocks' clock pins in a corner's views, {min max} of the rising
+# edge in ps, by cell/pin
+proc block_tree_paths {corner} {
+  set paths [dict create]
+  foreach lib [env_list BLOCK_LIBS_[string toupper $corner]] {
+    set stream [open $lib]
+    set cell ""
+    set pin ""
+    set kind ""
+    foreach text [split [read $stream] "\n"] {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $text -> cell]} {
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $text -> pin]} {
+      } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $text -> kind]} {
+      } elseif {$kind ne "" && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $text -> value]} {
+        dict lappend paths $cell/$pin $value
+        set kind ""
+      }
+    }
+    close $stream
+  }
+  dict map {key values} $paths {list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]}
+}

@@ -21,11 +21,19 @@ set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 # Left to the tree builder, SRAMs and clock gates sit on a tree of their own that clocks them well ahead
 # of the registers, and each gate gets two buffer levels under it, which took 160 ps from its enable.
 # Their clock pins come off the net here and go back onto the register tree after it is built.
+# The pins are USE SIGNAL in the LEF, and at the top the SRAMs share the port's net, which is typed
+# SIGNAL, so the timer finds them: a register clock pin of the macro's Liberty, or a pin that a clock reaches.
 set sram_clocks [dict create]
+set root_clocks [dict create]
 foreach inst [insts_of fake*] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin is_register_clock] || [sta::is_clock $pin]} {
+      dict set root_clocks [$net getName] [get_name [lindex [get_property $pin clocks] 0]]
       dict lappend sram_clocks [$inst getName] [list [[$iterm getMTerm] getName] [$net getName]]
       $iterm disconnect
     }
@@ -35,6 +43,8 @@ set gate_clocks [dict create]
 foreach inst [insts_of ICG*] {
   set iterm [$inst findITerm CLK]
   dict set gate_clocks [$inst getName] [[$iterm getNet] getName]
+  dict set root_clocks [[$iterm getNet] getName] \
+    [get_name [lindex [get_property [sta::find_pin [$inst getName]/CLK] clocks] 0]]
   $iterm disconnect
 }
 
@@ -85,7 +95,8 @@ proc register_tree_net {root x y levels} {
   foreach candidate [lsort -real -index 0 $candidates] {
     set driver [lindex $candidate 1]
     for {set level 0} {$level < $levels} {incr level} {
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+          || [string match clkbuf_port_* [[$driver getInst] getName]]} {
         break
       }
       set net [[[$driver getInst] findITerm A] getNet]
@@ -115,8 +126,155 @@ proc clock_buffer {master name x y} {
   return $buffer
 }
 
-# Each SRAM gets its own buffer beside its clock pins, at the depth of the last-level buffers.
+# clock port buffers
+# At the top the tree's root stood 80 um from the clock ports, and the ports' drivers gave the root's pins
+# 88 ps of slew. A buffer beside each clock port takes that wire.
 set attached {}
+if {[dict get {atu_slice 0 atu_top 1} $level]} {
+  foreach clock [all_clocks] {
+    set port [$block findBTerm [get_name $clock]]
+    if {$port eq "NULL"} {
+      continue
+    }
+    set net [$port getNet]
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 2])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 1])}]
+    set buffer [clock_buffer BUFx16f_ASAP7_75t_SL port_[get_name $clock] $x $y]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+    }
+    [$buffer findITerm A] connect $net
+  }
+}
+
+# hardened blocks' branch
+# The tree builder's branch to the blocks' clock pins clocked the outer slices of the column 67 ps after
+# the inner ones. It is replaced by a binary tree with equal wires: the blocks are split in halves by
+# height, each half gets a buffer midway, down to a buffer beside each clock pin.
+proc block_tree {net pins} {
+  global block_buffer
+  if {[llength $pins] == 1} {
+    lassign [lindex $pins 0] iterm x y
+    set box [[$iterm getInst] getBBox]
+    set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
+    set buffer [clock_buffer BUFx12f_ASAP7_75t_SL block_[incr block_buffer] \
+      [expr {$x + $side * [ord::microns_to_dbu 3]}] $y]
+    [$buffer findITerm A] connect $net
+    $iterm connect [[$buffer findITerm Y] getNet]
+    return
+  }
+  set pins [lsort -integer -index 2 $pins]
+  set half [expr {[llength $pins] / 2}]
+  foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+    set xs [lmap pin $group {lindex $pin 1}]
+    set ys [lmap pin $group {lindex $pin 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    if {[llength $group] > 1} {
+      set buffer [clock_buffer BUFx16f_ASAP7_75t_SL block_[incr block_buffer] $x $y]
+      [$buffer findITerm A] connect $net
+      block_tree [[$buffer findITerm Y] getNet] $group
+    } else {
+      block_tree $net $group
+    }
+  }
+}
+
+# The new tree hangs on the clock port's buffer, and the old branch, left without loads, is removed
+# with its dummy loads.
+set block_buffer 0
+set block_pins [dict create]
+foreach inst [insts_of *] {
+  if {![[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set clock [get_name [lindex [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] clocks] 0]]
+    set port_buffer [$block findInst clkbuf_port_$clock]
+    if {$port_buffer eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    dict lappend block_pins [[$port_buffer findITerm Y] getNet] [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+    $iterm disconnect
+  }
+}
+dict for {net pins} $block_pins {
+  block_tree $net $pins
+}
+set removed [dict size $block_pins]
+while {$removed} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK" || [llength [[$output getNet] getBTerms]]} {
+      continue
+    }
+    set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+    if {[llength [lmap load $loads {expr {[string match clkload* [$load getName]] ? [continue] : $load}}]]} {
+      continue
+    }
+    lappend dead [list $inst [$output getNet] $loads]
+  }
+  foreach entry $dead {
+    lassign $entry inst net loads
+    foreach load $loads {
+      odb::dbInst_destroy $load
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set removed [llength $dead]
+}
+if {[dict size $block_pins]} {
+  utl::info FLW 135 "$block_buffer buffers rebuilt the branches to [llength [concat {*}[dict values $block_pins]]] block clock pins."
+}
+
+# Where a clock reaches hardened blocks, the tree builder delays its register tree by the blocks' largest
+# tree path, which left the plain registers 60 ps behind the blocks' mean. The register tree's root
+# buffer is balanced like the gates below, along the builder's delay buffers.
+if {[llength [env_list BLOCK_LIBS_SLOW]]} {
+  foreach root [insts_of BUF*] {
+    if {![string match clkbuf_regs_* [$root getName]]} {
+      continue
+    }
+    set sinks {}
+    set nets [list [[$root findITerm Y] getNet]]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+      foreach iterm [[lindex $nets $i] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend nets $output
+          }
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+          lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    if {[llength $sinks]} {
+      set clock [get_name [lindex [get_property [sta::find_pin [lindex $sinks 0]] clocks] 0]]
+      lappend attached [list [$root getName] A $sinks $clock]
+    }
+  }
+}
+
+# Each SRAM gets its own buffer beside its clock pins, at the depth of the last-level buffers.
 dict for {name pins} $sram_clocks {
   set inst [$block findInst $name]
   set box [[$inst findITerm [lindex $pins 0 0]] getBBox]
@@ -129,7 +287,8 @@ dict for {name pins} $sram_clocks {
   foreach pin $pins {
     [$inst findITerm [lindex $pin 0]] connect [[$buffer findITerm Y] getNet]
   }
-  lappend attached [list [$buffer getName] A [lmap pin $pins {string cat $name / [lindex $pin 0]}]]
+  lappend attached [list [$buffer getName] A [lmap pin $pins {string cat $name / [lindex $pin 0]}] \
+    [dict get $root_clocks [lindex $pins 0 1]]]
 }
 
 # A gate with up to gate_fanout registers drives them itself. With 8, the gates moved a level up the
@@ -222,8 +381,8 @@ dict for {name root} $gate_clocks {
   }
 }
 
-# Gates of one depth within gate_reach of each other share a clock buffer, so a tree net takes one pin
-# for each cluster of gates rather than one for each gate.
+# Gates of one depth and one root net within gate_reach of each other share a clock buffer, so a tree
+# net takes one pin for each cluster of gates rather than one for each gate.
 set gate_reach [ord::microns_to_dbu 15]
 set gate_cluster_size 8
 set pending [dict keys $gate_depths]
@@ -235,7 +394,8 @@ while {[llength $pending]} {
   set members {}
   foreach name $pending {
     lassign [[$block findInst $name] getLocation] x y
-    if {[lindex [dict get $gate_depths $name] 0] == $depth && [llength $members] < $gate_cluster_size
+    lassign [dict get $gate_depths $name] member_depth member_root
+    if {$member_depth == $depth && $member_root eq $root && [llength $members] < $gate_cluster_size
         && abs($x - $seed_x) + abs($y - $seed_y) <= $gate_reach} {
       lappend members $name
     }
@@ -263,7 +423,7 @@ while {[llength $pending]} {
     [[$block findInst $name] findITerm CLK] connect [[$buffer findITerm Y] getNet]
   }
   [$buffer findITerm A] connect [register_tree_net $root $x $y [expr {$depth + 1}]]
-  lappend attached [list [$buffer getName] A $sinks]
+  lappend attached [list [$buffer getName] A $sinks [dict get $root_clocks $root]]
   incr cluster
 }
 utl::info FLW 131 "[dict size $sram_clocks] SRAMs and [dict size $gate_clocks] clock gates in $cluster clusters joined the register tree."
@@ -284,6 +444,11 @@ estimate_parasitics -placement
 # 50 ps of hold and had over 300 ps of setup slack at placement, while their read data has over 100 ps.
 set sram_lead [dict get {atu_slice 40 atu_top 40} $level]
 
+# Clock tree path of each hardened block's clock pins, the midpoint of its view's min and max (ps)
+set block_tree_delays [dict map {key range} [block_tree_paths slow] {
+  expr {([lindex $range 0] + [lindex $range 1]) / 2.0}
+}]
+
 # Mean of the arrivals that the timer has, skipping pins that no clock reaches (INF)
 proc mean_arrival {pins} {
   set sum 0.0
@@ -298,14 +463,117 @@ proc mean_arrival {pins} {
   expr {$count ? $sum / $count : ""}
 }
 
+# Target arrival of each clock's registers. Where a clock reaches hardened blocks, the target is the mean
+# arrival at the blocks' own registers, their clock pin plus the tree inside, because the blocks are fixed.
+proc clock_targets {} {
+  set registers [dict create]
+  set blocks [dict create]
+  foreach pin [get_pins -of_objects [all_registers] -filter is_register_clock==1] {
+    set clocks [get_property $pin clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![llength $clocks] || ![string is double -strict $arrival] || abs($arrival) >= 1e6} {
+      continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set key "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
+    if {[dict exists $::block_tree_delays $key]} {
+      dict lappend blocks $clock [expr {$arrival + [dict get $::block_tree_delays $key]}]
+    } else {
+      dict lappend registers $clock $arrival
+    }
+  }
+  set targets [dict create]
+  dict for {clock arrivals} [dict merge $registers $blocks] {
+    dict set targets $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $targets
+}
+
+# Register tree nets that the buffer named can move to, each with the arrival at its driver and the
+# driver's location. The buffer's own branch and the gate and SRAM buffers' branches are left out.
+proc tree_nets {name} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach clock [all_clocks] {
+    set port [$block findBTerm [get_name $clock]]
+    if {$port eq "NULL"} {
+      continue
+    }
+    set nets [list [$port getNet]]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+      foreach iterm [[lindex $nets $i] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+            || [$inst getName] eq $name || [regexp {^clkbuf_(sram|gate)} [$inst getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        set arrival [get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) >= 1e6} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {[$output getName] ni $::block_branches} {
+          dict set found [$output getName] [list $output $arrival $x $y]
+        }
+        lappend nets $output
+      }
+    }
+  }
+  return $found
+}
+
+# Nets of the branches that lead to hardened blocks' clock pins, up to the port buffers. Nothing else
+# joins them, so the blocks stay balanced among themselves.
+set block_branches {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    while {$net ne "NULL" && [$net getName] ni $block_branches} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match clkbuf_port_* [[$driver getInst] getName]]
+          || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend block_branches [$net getName]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
+
+# With hardened blocks, a buffer that is off its target moves straight to the tree net whose arrival
+# fits best, with a distance penalty, because a step of one level a round left the top's registers
+# 100 ps and more off the blocks' mean. The register tree's root goes first and alone.
+set search_tree [llength [env_list BLOCK_LIBS_SLOW]]
+set clock_wire_um 60
+set distance_weight 0.2
+if {$search_tree} {
+  repair_clock_nets -max_wire_length $clock_wire_um
+  read_timing
+  set_wire_rc -clock -layer [lindex $trunk_layers 0]
+  estimate_parasitics -placement
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+}
 set half_level 12
 set settled {}
-for {set round 0} {$round < 4} {incr round} {
-  set mean [mean_arrival [get_pins -of_objects [all_registers] -filter is_register_clock==1]]
+set balance_rounds [dict get {atu_slice 4 atu_top 12} $level]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set targets [clock_targets]
   set moved 0
+  set root_moved 0
   foreach entry $attached {
-    lassign $entry name pin sinks
-    if {$name in $settled} {
+    lassign $entry name pin sinks clock
+    if {$name in $settled || $root_moved} {
       continue
     }
     set sink_mean [mean_arrival [lmap sink $sinks {sta::find_pin $sink}]]
@@ -314,6 +582,7 @@ for {set round 0} {$round < 4} {incr round} {
       lappend settled $name
       continue
     }
+    set mean [dict get $targets $clock]
     set target_arrival [expr {[string match clkbuf_sram_* $name] ? $mean - $sram_lead : $mean}]
     set offset [expr {$sink_mean - $target_arrival}]
     set iterm [[$block findInst $name] findITerm $pin]
@@ -325,12 +594,44 @@ for {set round 0} {$round < 4} {incr round} {
         dict incr attached_pins [$previous_net getName]
         $iterm disconnect
         $iterm connect $previous_net
-        lappend settled $name
+        if {$search_tree} {
+          lappend tried($name) [$net getName]
+          unset before($name)
+          incr moved
+        } else {
+          lappend settled $name
+        }
         continue
       }
     }
     set target {}
-    if {$offset > $half_level} {
+    if {$search_tree && abs($offset) > $half_level} {
+      set nets [tree_nets $name]
+      if {[dict exists $nets [$net getName]]} {
+        set desired [expr {[lindex [dict get $nets [$net getName]] 1] - $offset}]
+        lassign [[$iterm getInst] getLocation] x y
+        set best 1e18
+        dict for {candidate fields} $nets {
+          lassign $fields candidate_net arrival driver_x driver_y
+          if {[info exists tried($name)] && $candidate in $tried($name)} {
+            continue
+          }
+          if {$candidate ne [$net getName] && ![string match clkbuf_regs_* $name]
+              && [dict exists $attached_pins $candidate] && [dict get $attached_pins $candidate] >= $attach_limit} {
+            continue
+          }
+          set score [expr {abs($arrival - $desired)
+            + $distance_weight * [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]}]
+          if {$score < $best} {
+            set best $score
+            set target $candidate_net
+          }
+        }
+        if {$target ne {} && [$target getName] eq [$net getName]} {
+          set target {}
+        }
+      }
+    } elseif {$offset > $half_level} {
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set target [[[$driver getInst] findITerm A] getNet]
@@ -340,7 +641,7 @@ for {set round 0} {$round < 4} {incr round} {
       set best 1e18
       foreach load [$net getITerms] {
         set inst [$load getInst]
-        if {![$load isInputSignal] || ![string match clkbuf_* [$inst getName]]
+        if {![$load isInputSignal] || ![string match clkbuf_* [$inst getName]] || [$inst getName] eq $name
             || [regexp {^clkbuf_(sram|gate)} [$inst getName]]} {
           continue
         }
@@ -352,7 +653,7 @@ for {set round 0} {$round < 4} {incr round} {
         }
       }
     }
-    if {$target eq {} || ([dict exists $attached_pins [$target getName]]
+    if {$target eq {} || (![string match clkbuf_regs_* $name] && [dict exists $attached_pins [$target getName]]
         && [dict get $attached_pins [$target getName]] >= $attach_limit)} {
       lappend settled $name
       continue
@@ -363,18 +664,39 @@ for {set round 0} {$round < 4} {incr round} {
     $iterm disconnect
     $iterm connect $target
     incr moved
+    if {$search_tree && [string match clkbuf_regs_* $name]} {
+      set root_moved 1
+    }
   }
-  utl::info FLW 132 [format "Balancing round %d: register mean %.1f ps, %d gates and SRAM buffers moved." \
-    $round $mean $moved]
+  utl::info FLW 132 [format "Balancing round %d: targets %s (ps), %d gates and SRAM buffers moved." \
+    $round [join [dict values [dict map {clock time} $targets {format "%s %.1f" $clock $time}]] ", "] $moved]
 
   # The timer keeps its old clock network after pins move by odb, and the gated registers then read
   # no arrival, so the constraints are read again.
   read_timing
   set_wire_rc -clock -layer [lindex $trunk_layers 0]
   estimate_parasitics -placement
+  if {$search_tree} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+  }
   if {!$moved} {
     break
   }
+}
+if {$search_tree} {
+  read_timing
+  set_wire_rc -clock -layer [lindex $trunk_layers 0]
+  estimate_parasitics -placement
+}
+# Long clock nets
+# The gates and SRAM buffers hang on trunk nets up to 370 um long, whose pins then saw up to 155 ps of
+# slew at the top. Their wires get buffers now, after the balancing.
+if {$search_tree} {
+  repair_clock_nets -max_wire_length $clock_wire_um
+  read_timing
+  set_wire_rc -clock -layer [lindex $trunk_layers 0]
+  estimate_parasitics -placement
 }
 report_clock_skew -setup
 report_worst_slack -max

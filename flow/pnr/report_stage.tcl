@@ -114,6 +114,33 @@ foreach clock [all_clocks] {
   }
 }
 
+# Through hardened blocks, each corner: latency from the clock port to every register, the blocks' own
+# registers by the clock tree paths of their views, and the skew over all of them
+if {[llength [env_list BLOCK_LIBS_SLOW]]} {
+  foreach name $session_corners {
+    report_clock_latency -include_internal_latency -scenes $name > $build_dir/${stage}_latency_$name.rpt
+    set stream [open $build_dir/${stage}_latency_$name.rpt]
+    set clock_name ""
+    set edge ""
+    foreach text [split [read $stream] "\n"] {
+      if {[regexp {^Clock (\S+)} $text -> clock_name]} {
+      } elseif {[regexp {^(rise|fall) -> } $text -> edge]} {
+      } elseif {$edge eq "rise" && [regexp {^\s*(\S+)\s+(\S+) latency$} $text -> earliest latest]} {
+        set latencies($clock_name) [list $earliest $latest]
+      } elseif {$edge eq "rise" && [regexp {^\s*(\S+) skew$} $text -> skew]} {
+        line "$clock_name latency min, max with blocks (ps, $name, no derate)" \
+          [join $latencies($clock_name) ", "]
+        line "$clock_name skew with blocks' registers (ps, $name)" $skew
+      }
+    }
+    close $stream
+    if {![info exists latencies]} {
+      line "latency with blocks ($name)" "missing from $build_dir/${stage}_latency_$name.rpt"
+    }
+    unset -nocomplain latencies
+  }
+}
+
 # area
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]

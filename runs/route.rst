@@ -93,3 +93,78 @@ placement. The clock layer check finds 74.1 um of trunk wire on M4 in 21 segment
 .. figure:: atu_slice_clock.png
 
    Its clock nets: leaf wiring in red, M5 in green and M6 in blue.
+
+Top, first pass
+---------------
+
+The top was taken from its placement of 06:16 UTC through ``make cts-atu_top route-atu_top final-atu_top
+views-atu_top`` on 6 threads, reading the routed slice through the views of 06:50 UTC. The clock tree
+took 1.5 minutes, routing 40 (6 of them global) and the final database and views 3.5. The slice's own
+stages were held back with ``make -o`` on its stamps, because the clock-tree script had changed under
+them. The figures below count the slices' registers through the tree paths of their views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (UTC)
+     - setup WNS, TNS at SS (ps)
+     - hold WNS at SS, FF (ps)
+     - core_clk latency at SS (ps)
+     - skew with the slices (ps)
+     - clock pins over 50 ps
+     - DRC
+   * - clock tree (07:07)
+     - +12.9, 0
+     - +28.1, +2.8
+     - 266 to 421
+     - 154
+     - 0
+     - \-
+   * - global route (07:15)
+     - -1.9, -1.9
+     - +31.3, +0.4
+     - 271 to 424
+     - 153
+     - 8
+     - \-
+   * - detailed route, extracted (07:49)
+     - -7.0, -11.9
+     - +29.9, +3.4
+     - 255 to 404
+     - 148
+     - 11
+     - 2
+
+ring_clk has 172 registers with 25 ps of skew. The top has 28,500 standard cells (3,417 um2) including
+1,643 hold buffers, at 67.5% utilization and 19.0% SLVT. Global routing had no overflow and detailed
+routing went from 4,587 violations to 2, both M6 shorts where a clock net meets a slice's ``core_clk``
+pin (``clknet_block_2`` at ``u_slice3``, ``clknet_block_5`` at ``u_slice1``).
+
+Three faults of the first clock-tree script showed up only at the top and are fixed. Clock gates were
+clustered by depth and distance alone, which hung the ring's response gate on a core_clk buffer and
+left 57 ring flops on core_clk. SRAM clock pins were found by the net's type, which is SIGNAL at the
+top, so no SRAM joined the register tree. And the balancing target mixed both clocks. The top's
+registers now aim at the slices' register latency (318 ps at SS), and the branch to the four slices is
+rebuilt as a binary tree. The skew that remains comes from a few top registers on long leaf nets and
+from the 40 ps lead that the SRAMs are given. The worst setup path shows its cost, since hold repair
+put two HB4 delay cells on a neighbor-bus input whose capture flop is clocked late::
+
+   Startpoint: nb_in_data[348] (input port clocked by core_clk)
+   Endpoint: u_neighbor_bus.gen_group[5].stage1_data_q[28]$_DFF_P_
+     425.00  771.54 v input external delay
+    139.26  916.36 v hold39443/Y (HB4xp67_ASAP7_75t_R)
+    129.81 1166.24 v hold37865/Y (HB4xp67_ASAP7_75t_R)
+                   1166.70   data arrival time
+                     -7.0    slack (VIOLATED)
+
+An ECO stage (``flow/pnr/eco.tcl``, ``make eco-atu_top``) repaired 253 slews and 21 hold misses on the
+routed top in its one trial, but rerouted 1,186 nets and left 3,086 violations after the first pass of
+detailed routing, so it was stopped and the GDS is built from the routed database without it.
+
+.. figure:: atu_top_layout.png
+
+   The top after routing and fill (07:55 UTC).
+
+.. figure:: atu_top_clock.png
+
+   Its clock nets.

@@ -138,3 +138,33 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - 0
      - 4,683
      - :doc:`route`
+   * - 07:07 clock tree
+     - top
+     - clock tree
+     - +12.9
+     - 0
+     - +2.8
+     - \-
+     - \-
+     - \-
+     - :doc:`route`
+   * - 07:15 global route
+     - top
+     - global route
+     - -1.9
+     - -1.9
+     - +0.4
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 07:49 detailed route
+     - top
+     - GDS
+     - -7.0
+     - -11.9
+     - +3.4
+     - 0
+     - 2
+     - 3,417
+     - :doc:`route`

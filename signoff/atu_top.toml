@@ -58,7 +58,7 @@ model = ["rtl/lib/fakeregfile_32x46.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in by the flow after placement"
+reason = "scan flops and chains are put in by the flow after placement, and at the top each chain passes the top's own flops before the slices, which rewires their scan pins"
 
 # resets
 [[crossing]]
@@ -70,9 +70,10 @@ reason = "outside pins, each into a three-stage synchronizer in its own domain"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are chain members and the resets are held inactive"
+from = ["u_slice*.cfg_status[0]"]
+to = ["u_ring_core.response_status*"]
+modes = ["func"]
+reason = "a slice ties cfg_status[0] to 0 (it answers OK or ERROR only), so its timing view has no arc for that pin"
 
 # ring node handshake
 [[crossing]]
@@ -101,11 +102,6 @@ from = ["u_ring_core.response_status*", "u_ring_core.response_data*"]
 modes = ["func"]
 reason = "the answer is held while the acknowledge is high and captured by a clock gate that the synchronized acknowledge opens"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.request_q*", "u_ring_core.acknowledge_q*", "u_ring_core.idle_q*", "top_rst_n_q*", "u_ring_node.hold_*", "u_ring_core.response_*"]
-modes = ["shift"]
-reason = "in scan shift no chain crosses between the clocks and the handshake is idle"
 
 # Bump sites, each rail on a 50 um grid centred on the die, with VSS 25 um off VDD in x and y. A site
 # feeds the grid through the nearest M9 strap of its rail (north-south, 21.6 um pitch), so each source

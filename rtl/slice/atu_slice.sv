@@ -724,8 +724,15 @@ module atu_slice #(
   );
 
   // Checks
+  // They wait for the first reset, because before it the flops, and rst_n from the top's own reset
+  // register, can hold any value.
+  bit reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!lookup || ((way_match & (way_match - 4'd1)) == 4'd0))
         else $error("two valid ways of set %0d hold one page", subject[18:12]);
       assert (!(rp_valid_q && s3_out_valid_q))

@@ -1,32 +1,44 @@
 # Rowlock-ATU
 
-Rowlock-ATU is the address translation and protection unit of a scale-up switch's in-network reduction engine, built on ASAP7 for a ten-year life at 100 C. The top level `atu_top` holds four hardened translation slices (`atu_slice`), a shared page walker, a register-ring node and two stages of a neighbor's 576-bit bus, and it is closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 31 SRAMs and about 116,000 cells.
+Rowlock-ATU is the address translation and protection unit of a scale-up switch's in-network reduction engine, built on ASAP7 for a ten-year life at 100 C. The top level `atu_top` holds four hardened translation slices (`atu_slice`), a shared page walker, a register-ring node and two stages of a neighbor's 576-bit bus. It is built for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 31 SRAMs. The plan counts about 116,000 cells, and the first routed pass has 34,425 standard cells in each slice and 28,500 in the top's own logic, most of the difference being repeaters on the long buses.
 
 ![atu_top layout](runs/atu_top_layout.png)
 
 ## Targets and results
 
+Figures come from the first routed pass of both levels on 2026-12-25 (UTC), recorded in `runs/route.rst`. "Slice sign-off" is `signoff run signoff/atu_slice.toml` on the routed slice (started 07:45), and "top sign-off" the same for the top (started 08:16). The flow's own reports are marked as such.
+
 | target | limit | result |
 |---|---|---|
-| Setup at SS with the long-life derates, both levels | no negative slack | not yet measured |
-| Hold at SS and FF, both levels | no negative slack | not yet measured |
-| Clock uncertainty | 30 ps setup, 10 ps hold | not yet measured |
-| Maximum transition | 80 ps data, 50 ps clock | not yet measured |
-| Insertion delay, top pin through the slice | at most 595 ps | not yet measured |
-| Clock skew | at most 100 ps | not yet measured |
-| SLVT cells, each level | at most 28% | not yet measured |
-| Slice outline | rectangle at 53% utilization | not yet measured |
-| Top outline | 1.5:1, channels at most 12 um | not yet measured |
-| Static IR drop, each rail | at most 3% (0.8% slice, 2.2% top) | not yet measured |
-| Hit latency, edge to edge | at most 6 cycles | not yet measured |
-| Hit throughput | 4 translations per cycle | not yet measured |
-| Clock trunk layers, each level | none below M5 (slice) or M6 (top) | not yet measured |
-| Hand-off views for slice and top: GDS, LEF, netlist, Liberty at the derated corner, grade script, clock layer report | built by `make` | not yet built |
-| Top with four placed slices at the long-life derates | SIGNOFF PASS | not yet run |
+| Setup at SS with the long-life derates, slice | no negative slack | missed, -7.0 ps on 21 endpoints (slice sign-off) |
+| Setup at SS, top's own paths | no negative slack | missed, -7.9 ps on 2 endpoints (top sign-off); flat timing of the top with four slices gives -59.9 ps |
+| Hold at SS and FF, slice | no negative slack | met, +3.1 ps worst (slice sign-off) |
+| Hold at SS and FF, top | no negative slack | met, +3.4 ps at FF (top's routed report); flat timing gives +1.9 ps |
+| Clock uncertainty | 30 ps setup, 10 ps hold | in both levels' SDCs |
+| Maximum transition, data | 80 ps | missed, 161 pins over at SS in the slice (slice sign-off) |
+| Maximum transition, clock | 50 ps | missed, 95 of 4,600 register clock pins over at TT in the slice (slice sign-off) |
+| Insertion delay, top pin through the slice | at most 595 ps | 404 ps at SS without derates (top's routed report) |
+| Clock skew over all core registers | at most 100 ps | missed, 148 ps at SS with the slices' registers (top's routed report), 71 ps inside the slice |
+| SLVT cells, each level | at most 28% | slice 11.3%, top 19.0% |
+| Slice outline | rectangle at 53% utilization | 149.47 by 79.92 um, 53.3% at placement, 56.6% routed (outside 53 plus or minus 3) |
+| Top outline | 1.5:1, channels at most 12 um | 240.46 by 360.72 um (1.50:1), channels 10.8 um |
+| Static IR drop, slice | at most 0.8% | missed, 2.28% VDD and 2.44% VSS at the register files (slice sign-off) |
+| Static IR drop, top | at most 2.2% | missed, 14.3% VDD and 12.4% VSS, worst inside the slices (top sign-off) |
+| Hit latency, edge to edge | at most 6 cycles | 6 cycles (bench, run workload) |
+| Hit throughput | 4 translations per cycle | 4 (bench, run workload) |
+| Clock trunk layers | none below M5 (slice) or M6 (top) | missed in the slice, 74.1 um on M4 (own clock layer check) |
+| Hand-off views for slice and top | built by `make` | slice: LEF, netlist, SPEF, SDC by mode, Liberty at SS, TT and FF, GDS; top: the same set, built 08:08 |
+| Top with four routed slices at the long-life derates | SIGNOFF PASS | not passed: the top's sign-off fails equiv, rtl, crossings, electrical, slack, ir, routing and gatesim (top sign-off) |
+
+Die and core areas at RTL freeze: the slice's die is 149.47 by 79.92 um (11,946 um2) with a core of 11,455 um2, and the top's die is 240.46 by 360.72 um (86,739 um2) with a core of 85,446 um2.
 
 ## Status
 
-Nothing is signed off. The interface, the plan, the integration notes and the design review are written in `doc/`. No run has produced a figure yet, so every target above is open.
+Nothing is signed off. Both levels have been placed, given clock trees, routed and streamed to GDS, and each level has been through a full `signoff run`. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 3380018, and later RTL changes need a reason from a report, a review or a failing test. The layouts of the first pass were built from the RTL of da6c8ee, which differs from it only in the simulation-only arming of the slice's assertions.
+
+The bench has twelve runs and passes at both levels. Signoff's coverage check measures 99.5% of lines and 99.6% of branches in the slice and 99.6% and 99.7% at the top, and the mutant draws catch 30 of 30 (slice) and 27 of 30 (top). `doc/verification.rst` gives the runs and what they show, and `doc/design_review.rst` the review findings with the test or run that covers each.
+
+Own checks stand in where signoff measures nothing: the scan shift through every chain of the routed netlists, a four-state simulation after reset, flat timing of the top with four slices, clock insertion, skew and slew, the floorplan targets and the clock layers (`scripts/own/`, `make own-checks`, each seen to fail on its bad case in `make own-checks-selftest`).
 
 ## Tools
 
@@ -40,6 +52,6 @@ Nothing is signed off. The interface, the plan, the integration notes and the de
 ## Building and testing
 
 - `make` builds both levels and the hand-off views under `build/`.
-- `make ci` runs the checks that run on every change.
+- `make ci` runs the checks that run on every change, and is the test command that `.ci/run` calls.
 - `make signoff` rebuilds every level from a clean checkout to GDS and runs `signoff` and the project's own checks. It takes hours.
 - `make model` runs the Murphi models.

@@ -34,7 +34,7 @@ Die and core areas at RTL freeze: the slice's die is 149.47 by 79.92 um (11,946 
 
 ## Status
 
-Nothing is signed off. Both levels have been placed, given clock trees, routed and streamed to GDS, and each level has been through a full `signoff run`. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 3380018, and later RTL changes need a reason from a report, a review or a failing test. The layouts of the first pass were built from the RTL of da6c8ee, which differs from it only in the simulation-only arming of the slice's assertions.
+Nothing is signed off. Both levels have been placed, given clock trees, routed and streamed to GDS, and each level has been through a full `signoff run`. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 3380018, and later RTL changes need a reason from a report, a review or a failing test. The layouts of the first pass were built from the RTL of da6c8ee, which differs from it only in the arming of the slice's assertions. That change has no function in hardware, but synthesis of the frozen RTL gives 26,797 slice cells against 26,805, so the slice's layout must be rebuilt from the frozen RTL before it can be signed off.
 
 The bench has twelve runs and passes at both levels. Signoff's coverage check measures 99.5% of lines and 99.6% of branches in the slice and 99.6% and 99.7% at the top, and the mutant draws catch 30 of 30 (slice) and 27 of 30 (top). `doc/verification.rst` gives the runs and what they show, and `doc/design_review.rst` the review findings with the test or run that covers each.
 

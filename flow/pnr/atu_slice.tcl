@@ -12,8 +12,11 @@ set tap_distance 25
 set signal_layers M2-M6
 
 # power grid
+# M5 at half the M6 pitch, because rows in the channels beside the SRAMs reached one strap only (7.3 mV
+# on VSS at the first sign-off).
 set pdn_pin_layer M6
-set power_straps {M5 0.12 5.4 0.3 M6 0.288 5.4 0.513}
+set power_straps {M5 0.12 2.7 0.3 M6 0.288 5.4 0.513}
+set sram_straps {M5 0.216 1.08 0.3}
 
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -24,8 +24,16 @@ if {$level eq "atu_top"} {
 }
 
 # SRAM supply pins are M4 stripes across the macro, joined to the M5 straps that run over it.
+# Where the level sets sram_straps, the SRAMs get M5 straps of their own, which tap every M4 stripe at
+# several points and carry the macro's current to each M6 strap that crosses it. Over a register file
+# the core grid alone leaves one strap of each supply, which dropped 16 mV at sign-off.
 set sram_masters [lsort -unique [lmap inst [insts_of fake*] {[$inst getMaster] getName}]]
 define_pdn_grid -name sram -macro -voltage_domains CORE -cells $sram_masters -halo {0.5 0.5 0.5 0.5}
+if {[info exists sram_straps]} {
+  lassign $sram_straps layer width pitch offset
+  add_pdn_stripe -grid sram -layer $layer -width $width -spacing 0.096 -pitch $pitch -offset $offset
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # Each slice's M6 supply pins are joined from the M7 straps that cross it.

@@ -13,7 +13,7 @@ Figures come from the first routed pass of both levels on 2026-12-25 (UTC), reco
 | Setup at SS with the long-life derates, slice | no negative slack | missed, -7.0 ps on 21 endpoints (slice sign-off) |
 | Setup at SS, top's own paths | no negative slack | missed, -7.9 ps on 2 endpoints (top sign-off); flat timing of the top with four slices gives -59.9 ps |
 | Hold at SS and FF, slice | no negative slack | met, +3.1 ps worst (slice sign-off) |
-| Hold at SS and FF, top | no negative slack | met, +3.4 ps at FF (top's routed report); flat timing gives +1.9 ps |
+| Hold at SS and FF, top | no negative slack | met, +3.4 ps (top sign-off); flat timing gives +1.9 ps at FF |
 | Clock uncertainty | 30 ps setup, 10 ps hold | in both levels' SDCs |
 | Maximum transition, data | 80 ps | missed, 161 pins over at SS in the slice (slice sign-off) |
 | Maximum transition, clock | 50 ps | missed, 95 of 4,600 register clock pins over at TT in the slice (slice sign-off) |
@@ -28,7 +28,7 @@ Figures come from the first routed pass of both levels on 2026-12-25 (UTC), reco
 | Hit throughput | 4 translations per cycle | 4 (bench, run workload) |
 | Clock trunk layers | none below M5 (slice) or M6 (top) | missed in the slice, 74.1 um on M4 (own clock layer check) |
 | Hand-off views for slice and top | built by `make` | slice: LEF, netlist, SPEF, SDC by mode, Liberty at SS, TT and FF, GDS; top: the same set, built 08:08 |
-| Top with four routed slices at the long-life derates | SIGNOFF PASS | not passed: the top's sign-off fails equiv, rtl, crossings, electrical, slack, ir, routing and gatesim (top sign-off) |
+| Top with four routed slices at the long-life derates | SIGNOFF PASS | not passed: the top's sign-off (08:16) failed gatesim, equiv, rtl, crossings, routing, ir, slack, clocks, electrical and levels. Gatesim (24 of 24) and crossings (8 of 8) pass in later targeted runs after an assertion fix and two configuration fixes |
 
 Die and core areas at RTL freeze: the slice's die is 149.47 by 79.92 um (11,946 um2) with a core of 11,455 um2, and the top's die is 240.46 by 360.72 um (86,739 um2) with a core of 85,446 um2.
 

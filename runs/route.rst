@@ -168,3 +168,49 @@ detailed routing, so it was stopped and the GDS is built from the routed databas
 .. figure:: atu_top_clock.png
 
    Its clock nets.
+
+Slice, second pass
+------------------
+
+A second pass of the slice was built apart from the main build, on commit 718a401 of a side branch, with
+three changes aimed at the first pass's misses. The SRAMs get M5 straps of their own at 1.08 um and the
+core M5 pitch is halved, because a 6 um register file had one strap of each supply over it. Clock gates
+that drive more than 8 flops, or flops spread over more than 25 um, are cloned into location groups, and
+the leaf buffers are BUFx10. A constant output is driven by a BUFx4 from its tie cell. Its sign-off
+(08:50 UTC, drc not finished when it was read) compares with the first pass as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+   * - setup WNS at SS
+     - -7.0 ps (21 endpoints)
+     - -12.9 ps (12 endpoints)
+   * - hold WNS at FF
+     - +3.1 ps
+     - +3.7 ps (flow)
+   * - clock slew
+     - 95 register pins over 50 ps at TT
+     - clocks check passes
+   * - data slew misses at SS
+     - 161
+     - 129
+   * - IR drop, VDD and VSS
+     - 2.28%, 2.44%
+     - 0.42%, 0.45%
+   * - utilization
+     - 56.6%
+     - 56.0%
+   * - hold buffers
+     - 2,270
+     - 1,872
+   * - clock trunk wire on M4
+     - 74.1 um
+     - 224.7 um
+
+Only the grid has landed on the main line, since the top was built against the first pass and the clock
+changes conflict with the top's own changes to the clock-tree script. A re-route of the trunk nets held
+to M5 and M6 did not bind, and the global router still gave them M4 guides, which is why M4 wire rose.
+The post-route ECO stage of that branch was not run.

@@ -168,3 +168,13 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - 2
      - 3,417
      - :doc:`route`
+   * - 09:10 placement with the SRAM straps, clean clone of 5f5b940
+     - slice
+     - placement
+     - -2.5 (-45.5)
+     - -2.5
+     - \-
+     - 0
+     - \-
+     - 4,316
+     - :doc:`route`

@@ -145,7 +145,7 @@ First review
        exactly and no stage is added.
      - Run ``workload``. Every timed hit must take exactly 6 cycles from the edge that launches it to
        the edge that captures its translation, and the run printed ``FIGURE hit_latency_cycles`` 6.
-       The top's goal caps the figure at 6, but the goals check of ``signoff`` has not run yet.
+       The top's goal caps the figure at 6, and the goals check of the top's sign-off of 08:16 UTC passed.
    * - R12
      - Page P's fill sits in slot s. Software rewrites P's leaf entry and invalidates. The slot is marked
        stale, but until the new fill arrives every new request to P hits in the slot and leaves with the

@@ -91,19 +91,22 @@ late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register i
      - measured
    * - insertion delay, SS, no derate
      - 595 ps
-     - not yet measured
+     - 255 to 404 ps
    * - insertion delay, SS, late derate 1.11
      - 660 ps
-     - not yet measured
+     - not measured
    * - insertion delay, SS, early clock derate 0.89
      - 530 ps
-     - not yet measured
+     - not measured
    * - insertion delay, FF, no derate
      -
-     - not yet measured
+     - 166 to 307 ps
    * - skew, every ``core_clk`` register
      - 100 ps
-     - not yet measured
+     - 148 ps (missed)
+
+The measured figures come from the report of the top's routed database (07:49 UTC on 2026-12-25), which
+counts the slices' registers through the clock tree paths of their timing views.
 
 ``ring_clk`` is asynchronous to ``core_clk``, and its ports have 2.0 ns of a 5.0 ns cycle outside the
 block, so its insertion delay needs no balancing at the chip.

@@ -214,3 +214,22 @@ Only the grid has landed on the main line, since the top was built against the f
 changes conflict with the top's own changes to the clock-tree script. A re-route of the trunk nets held
 to M5 and M6 did not bind, and the global router still gave them M4 guides, which is why M4 wire rose.
 The post-route ECO stage of that branch was not run.
+
+Slice, rebuilt from the frozen RTL
+----------------------------------
+
+A clean clone of cd7b185 (the frozen RTL, the SRAM straps and the clock-tree script as the top left it)
+rebuilt the slice with ``make views-atu_slice`` on 8 threads, from synthesis to views in 52 minutes
+(09:18 to 10:10 UTC). Synthesis gave 26,797 cells. Its full sign-off (10:19 UTC) passed 23 checks,
+equiv, rtl, gatesim, mutants and ir among them, with the static drop inside the 0.8% limit. It left
+setup, clocks and electrical open and failed record, since its wire length moved::
+
+   OPEN  slack   fail setup/func/SS: -0.017927 ns (at least 0), u_pages.filled_q[3]$_SDFFE_PN0P_/QN to
+                 u_queue.valid_q[18]$_SDFFE_PN0P_/D; 27 of 9694 endpoints miss, by 0.2114 ns in all
+   OPEN  clocks  fail slew/func/TT: 83.933 ps (at most 50); 143 of 4600 pins over
+   OPEN  electrical  fail slew/func/SS: 138 pins over; worst cfg_status[0] 0.1648 ns (at most 0.08)
+   FAIL  record  fail wire_length_um: 2.3088e+05, recorded as 2.2626e+05 (within 4.53e+03)
+
+Setup is 11 ps worse than the first pass with the same scripts apart from the grid, so the denser M5
+straps cost routing resources on the S3 paths. The second pass's cloned clock gates and the ECO stage
+are the next changes to bring in. The top has not been rebuilt on this slice.

@@ -178,3 +178,13 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - \-
      - 4,316
      - :doc:`route`
+   * - 10:07 rebuild of cd7b185, detailed route
+     - slice
+     - GDS
+     - -17.9 (sign-off -17.9)
+     - -211.4
+     - +2.2
+     - 0
+     - 0
+     - 4,674
+     - :doc:`route`

@@ -10,7 +10,7 @@ Figures come from the first routed pass of both levels on 2026-12-25 (UTC), reco
 
 | target | limit | result |
 |---|---|---|
-| Setup at SS with the long-life derates, slice | no negative slack | missed, -7.0 ps on 21 endpoints (slice sign-off) |
+| Setup at SS with the long-life derates, slice | no negative slack | missed, -7.0 ps on 21 endpoints (slice sign-off), and -17.9 ps on 27 in the rebuild from the frozen RTL |
 | Setup at SS, top's own paths | no negative slack | missed, -7.9 ps on 2 endpoints (top sign-off); flat timing of the top with four slices gives -59.9 ps |
 | Hold at SS and FF, slice | no negative slack | met, +3.1 ps worst (slice sign-off) |
 | Hold at SS and FF, top | no negative slack | met, +3.4 ps (top sign-off); flat timing gives +1.9 ps at FF |
@@ -22,7 +22,7 @@ Figures come from the first routed pass of both levels on 2026-12-25 (UTC), reco
 | SLVT cells, each level | at most 28% | slice 11.3%, top 19.0% |
 | Slice outline | rectangle at 53% utilization | 149.47 by 79.92 um, 53.3% at placement, 56.6% routed (outside 53 plus or minus 3) |
 | Top outline | 1.5:1, channels at most 12 um | 240.46 by 360.72 um (1.50:1), channels 10.8 um |
-| Static IR drop, slice | at most 0.8% | missed, 2.28% VDD and 2.44% VSS at the register files (slice sign-off) |
+| Static IR drop, slice | at most 0.8% | met in the slice rebuilt from the frozen RTL, 0.45% (sign-off at 10:19). The first pass missed, 2.28% VDD and 2.44% VSS at the register files, before the SRAMs got M5 straps of their own |
 | Static IR drop, top | at most 2.2% | missed, 14.3% VDD and 12.4% VSS, worst inside the slices (top sign-off) |
 | Hit latency, edge to edge | at most 6 cycles | 6 cycles (bench, run workload) |
 | Hit throughput | 4 translations per cycle | 4 (bench, run workload) |

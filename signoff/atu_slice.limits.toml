@@ -31,3 +31,8 @@ top_supply_layer = "M6"
 macro_mw.fakeram7_64x28 = 1.0
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeregfile_32x46 = 1.5
+
+# outline at RTL freeze: the rectangle that 53% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 12000

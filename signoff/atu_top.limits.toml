@@ -99,3 +99,8 @@ min = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# outline at RTL freeze: four slices, channels and the walker column at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 87000

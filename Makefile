@@ -70,6 +70,9 @@ synth: $(foreach level,$(LEVEL),synth-$(level))
 # the project's own checks of the final layouts
 -include scripts/own/checks.mk
 
+# hand-off folders of both levels
+-include flow/handoff.mk
+
 # Murphi models, outside CI
 -include murphi/model.mk
 
@@ -78,12 +81,14 @@ synth: $(foreach level,$(LEVEL),synth-$(level))
 # runs include signoff's coverage check, so coverage is not run again here. The top is placed while the
 # slice is routed, and the slice's sign-off runs beside the top's clock tree and routing, so the target
 # takes twice NUM_THREADS cores for most of its time. The top's sign-off waits for the slice's, because
-# its levels check reads the slice's report.
+# its levels check reads the slice's report. The hand-off is collected once both levels have their views.
 signoff:
 	@failed=""; \
 	$(MAKE) -j2 -k views-atu_slice place-atu_top || failed=" layout"; \
 	signoff run signoff/atu_slice.toml -j $(NUM_THREADS) > build/signoff_atu_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) views-atu_top || failed="$$failed atu_top-layout"; \
+	if [ -z "$$failed" ]; then $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	else echo "make signoff: no hand-off without the views of both levels"; failed="$$failed handoff"; fi; \
 	wait $$slice || failed="$$failed atu_slice"; \
 	cat build/signoff_atu_slice.log; \
 	signoff run signoff/atu_top.toml -j $(NUM_THREADS) || failed="$$failed atu_top"; \

@@ -262,3 +262,40 @@ Hand-off views
 For ``atu_slice`` and ``atu_top`` the build produces GDS, LEF, the netlist, Liberty at the derated SS
 corner, SPEF, SDC by mode, the grade script and the clock layer report. The Liberty model of the top
 includes the long-life derates, so the chip's timing of the ports uses it as it stands.
+
+``make handoff`` collects them for each level into ``build/handoff/LEVEL/`` (``make signoff`` does the
+same once both levels have their views). It fails when a file is missing or empty, when the LEF has no
+supply pins or obstructions, or when the graded view is missing or the same as the nominal one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``LEVEL.gds``, ``LEVEL.v``, ``LEVEL.spef``
+     - final layout, routed netlist, parasitics of the one extraction that every corner reads
+     - ``make final-LEVEL``, copied by ``make views-LEVEL``
+   * - ``LEVEL.lef``
+     - abstract with signal and supply pins and obstructions
+     - ``make views-LEVEL``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints by mode as the final session resolves them
+     - ``make views-LEVEL``
+   * - ``LEVEL_ss_graded.lib``
+     - timing model at SS with the long-life grade applied
+     - ``make views-LEVEL``
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - nominal timing models (the slice's are those that the top is timed with)
+     - ``make views-LEVEL``
+   * - ``grade/grade.tcl``, ``grade/long_life.sdc``
+     - the grade script and its constraints
+     - source
+   * - ``LEVEL_clock_layers.rpt``
+     - clock layer report, every trunk net's wire by layer
+     - ``make handoff-LEVEL``
+   * - ``MANIFEST.tsv``
+     - size, SHA-256 and stage of every file, and the commit of the checkout
+     - ``make handoff-LEVEL``
+
+The clock layer report goes out with its verdict, and ``make own-checks`` is where a miss fails.

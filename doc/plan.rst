@@ -644,6 +644,15 @@ halves, and the clock gates and the last buffer level are placed beside their fl
      - slice M5 and M6, top M6 and M7
      - no trunk wire below them, shown per level by a report
 
+A clock net is a trunk net when a clock buffer, clock inverter or clock gate is among its loads. Only a
+last-level net, which drives nothing but register, SRAM or block clock pins, is a leaf net and may use
+any layer. A net that drives a cloned clock gate or a repair buffer beside its registers is therefore a
+trunk net, because it sits above the last buffer level of that cell's registers. A dummy load of the
+tree (an inverter without an output net) passes no clock on and counts as a sink. The clock
+layer report lists every trunk net with its wire length on each layer, and the trunk wire below the
+assigned layers must total zero. Segments of at most 1 um below those layers are listed apart as the
+access to the cells' M1 pins.
+
 The insertion delay is taken as the tree gives it at SS, with no OCV or aging derate. The figures with
 the derates are given in :doc:`integration`. Port delays count from the mean clock arrival at the port
 registers, so the insertion delay does not come out of a port budget, and the top's own registers are

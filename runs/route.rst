@@ -421,6 +421,21 @@ renamed database (16:27 UTC) measured the widened mesh for the first time::
                  drop/VSS: 1.572 % (at most 2.2), 11 mV at clkbuf_sram_u_walker_gen_leaf_bank1_u_leaf_u_ram
                  pending/drop/*: nothing fails under the pending row atu_top:ir:drop/*: remove the row
 
+``scripts/own/drc_markers_on_sram_pins.py`` tests the tool row's cause on run B's markers. It takes the
+SRAM supply pins from the kit's LEFs, places them by the slice's DEF, keeps the slice's supply vias whose
+M4 enclosure overlaps one of them, and places those in the top by each slice's origin and orientation.
+Every M4.W.3 marker lies on the edge of such an enclosure, 0.216 by 0.096 um of
+``via4_5_216_96_2_1_250_58``::
+
+   atu_slice: 7 SRAMs, 284 M4 supply pin shapes, 3952 supply vias on them (0 on a pin of the other net), 24964 other supply vias with M4
+   M4.W.3: 2289 markers, 2289 on an SRAM supply pin via, 0 off, 1172 vias marked
+
+As a control, none of the 3,656 M4.S.5 and 642 M5.S.5 markers lies on one of those vias. Only 1,172 of
+the top's 15,808 SRAM pin vias carry a marker, and why the others carry none was not looked into. The
+top's configuration names the slices' three SRAMs (fakeram7_64x28, fakeram7_128x64 and
+fakeregfile_32x46) as ``[[macro]]`` entries with their simulation models and no LEF, as signoff's help
+on levels asks for a memory inside a hardened block.
+
 Both rails are now inside the top's 2.2%, against 14.3% and 12.4% in run A, and the row has gone. The
 project's checks on run B: the slice's scan shift (8 of 8) and the four-state simulation pass; the top's
 scan shift fails on the stitch fault; the clock tree check gives 103.0 ps of slew at SS on the slices'

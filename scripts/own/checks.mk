@@ -60,7 +60,8 @@ OWN_TINY = --top own_top --level own_top=$(OWN_CASES)/own_flat_timing/own_top.v,
   --level own_block=$(OWN_CASES)/own_flat_timing/own_block.v,$(OWN_CASES)/own_flat_timing/own_block.spef \
   --sdc func=$(OWN_CASES)/own_flat_timing/own_top.sdc --corners slow,fast
 
-OWN_SELFTESTS := scan-shift four-state flat-timing clock-tree floorplan clock-layers
+OWN_SELFTESTS := scan-shift four-state flat-timing flat-timing-partial clock-tree floorplan clock-layers \
+  clock-layers-gate
 
 own_bad.scan-shift = $(OWN_PYTHON) $(OWN)/scan_shift.py --level own_scan_bad --clocks core_clk=1 \
   --netlist $(OWN_CASES)/own_scan_shift/netlist.v --chains $(OWN_CASES)/own_scan_shift/scan_chains.tsv \
@@ -68,6 +69,12 @@ own_bad.scan-shift = $(OWN_PYTHON) $(OWN)/scan_shift.py --level own_scan_bad --c
 own_bad.four-state = $(OWN_PYTHON) $(OWN)/four_state.py --top own_reset_bad \
   --files $(OWN_CASES)/own_four_state/own_reset_bad.sv --out $(OWN_SELF)/four_state
 own_bad.flat-timing = $(OWN_PYTHON) $(OWN)/flat_timing.py $(OWN_TINY) --out $(OWN_SELF)/flat_timing
+# Timing passes here, and the miss is the driver whose net the top's SPEF gives only in part. The
+# annotation report lists that driver's missing loads indented below it.
+own_bad.flat-timing-partial = $(OWN_PYTHON) $(OWN)/flat_timing.py --top own_partial_top \
+  --level own_partial_top=$(OWN_CASES)/own_flat_partial/own_partial_top.v,$(OWN_CASES)/own_flat_partial/own_partial_top.spef \
+  --level own_partial_block=$(OWN_CASES)/own_flat_partial/own_partial_block.v,$(OWN_CASES)/own_flat_partial/own_partial_block.spef \
+  --sdc func=$(OWN_CASES)/own_flat_partial/own_partial_top.sdc --corners slow,fast --out $(OWN_SELF)/flat_timing_partial
 own_bad.clock-tree = $(OWN_PYTHON) $(OWN)/clock_tree.py $(OWN_TINY) --clock clk \
   --max-insertion-ps $(OWN_MAX_INSERTION_PS) --max-skew-ps $(OWN_MAX_SKEW_PS) \
   --max-slew-ps $(OWN_MAX_CLOCK_SLEW_PS) --out $(OWN_SELF)/clock_tree
@@ -77,6 +84,10 @@ own_bad.floorplan = $(OWN_PYTHON) $(OWN)/floorplan_targets.py --level own_floorp
   --max-channel-um $(OWN_MAX_CHANNEL_UM) --out $(OWN_SELF)/floorplan
 own_bad.clock-layers = $(OWN_PYTHON) $(OWN)/clock_layers.py --level own_clock_bad \
   --database $(OWN_CASES)/own_clock_layers/own_clock_bad.def --trunk-layers M5,M6 --clocks core_clk \
+  --out $(OWN_SELF)/clock_layers
+# A net that feeds a clock gate beside its registers is a trunk, so its M2 and M3 wire must be caught.
+own_bad.clock-layers-gate = $(OWN_PYTHON) $(OWN)/clock_layers.py --level own_clock_gate_bad \
+  --database $(OWN_CASES)/own_clock_layers/own_clock_gate_bad.def --trunk-layers M5,M6 --clocks core_clk \
   --out $(OWN_SELF)/clock_layers
 
 .PHONY: own-checks own-checks-selftest $(addprefix own-,$(OWN_CHECKS)) $(addprefix own-selftest-,$(OWN_SELFTESTS))

@@ -8,8 +8,10 @@ foreach name $::env(OWN_TRUNK_LAYERS) {
   set lowest [expr {min($lowest, [[$tech findLayer $name] getRoutingLevel])}]
 }
 
-# Buffers, inverters and clock gates pass the clock on. Any other pin that the clock reaches is a sink,
-# and a net with a sink is a leaf net. The nets above the last buffer level are the trunk.
+# Buffers, inverters and clock gates pass the clock on, and every other pin that the clock reaches is a
+# sink. A trunk net is one with a buffer, inverter or gate among its loads, so a net that feeds a cloned
+# clock gate beside its registers is a trunk too. Only a last-level net, whose loads are all sinks, is
+# a leaf.
 proc passes {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
   set pin [[$iterm getMTerm] getName]
@@ -35,27 +37,28 @@ foreach clock $::env(OWN_CLOCKS) {
     if {[dict exists $nets [$net getName]]} {
       continue
     }
+    set tree_loads 0
     set sinks 0
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
         continue
       }
+      # The tree's dummy loads (clkload) are inverters with no output net, so they are sinks.
       set output [passes $iterm]
-      if {$output eq ""} {
+      set next [expr {$output eq "" ? "NULL" : [[[$iterm getInst] findITerm $output] getNet]}]
+      if {$next eq "NULL"} {
         incr sinks
         continue
       }
-      set next [[[$iterm getInst] findITerm $output] getNet]
-      if {$next ne "NULL"} {
-        lappend pending $next
-      }
+      incr tree_loads
+      lappend pending $next
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
         incr sinks
       }
     }
-    dict set nets [$net getName] [list $clock [expr {$sinks ? "leaf" : "trunk"}] $net]
+    dict set nets [$net getName] [list $clock [expr {$tree_loads ? "trunk" : "leaf"}] $net $tree_loads $sinks]
   }
 }
 
@@ -63,12 +66,17 @@ foreach clock $::env(OWN_CLOCKS) {
 set lengths [open $::env(OWN_OUT)/nets.tsv w]
 set below [open $::env(OWN_OUT)/below.tsv w]
 set unrouted 0
+set dangling 0
 dict for {name entry} $nets {
-  lassign $entry clock class net
+  lassign $entry clock class net tree_loads sinks
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    incr unrouted
-    puts $lengths [join [list $name $clock $class - 0] \t]
+    if {$tree_loads + $sinks} {
+      incr unrouted
+    } else {
+      incr dangling
+    }
+    puts $lengths [join [list $name $clock $class $tree_loads $sinks - 0] \t]
     continue
   }
   set per_layer [dict create]
@@ -102,10 +110,10 @@ dict for {name entry} $nets {
     }
   }
   if {![dict size $per_layer]} {
-    puts $lengths [join [list $name $clock $class - 0] \t]
+    puts $lengths [join [list $name $clock $class $tree_loads $sinks - 0] \t]
   }
   dict for {layer length} $per_layer {
-    puts $lengths [join [list $name $clock $class $layer $length] \t]
+    puts $lengths [join [list $name $clock $class $tree_loads $sinks $layer $length] \t]
   }
 }
 close $lengths
@@ -113,5 +121,6 @@ close $below
 
 puts $results "clock_nets [dict size $nets]"
 puts $results "unrouted_nets $unrouted"
+puts $results "dangling_nets $dangling"
 puts $results "lowest_trunk_level $lowest"
 close $results

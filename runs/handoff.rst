@@ -1,0 +1,108 @@
+Hand-off collection
+===================
+
+``make handoff`` gathers each level's hand-off files into ``build/handoff/LEVEL/`` and writes
+``MANIFEST.tsv`` beside them. The integration notes list the files under Hand-off views, with the stage
+of the flow that makes each. The target was tried only on run B's build (commit 25913ce, read through
+``HANDOFF_FROM``), on 2026-12-25 with a checkout of 5e56840 plus the uncommitted hand-off scripts. No
+``make signoff`` has run it yet.
+
+Manifest
+--------
+
+Four header lines start with ``#`` and give the level, the commit of the checkout that collected the files
+(``git rev-parse HEAD``, with ``dirty`` when ``git status`` lists any change), the build folder read and
+the verdict of the clock layer report. A header row and one row a file follow, separated by tabs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``file``
+     - path inside ``build/handoff/LEVEL/``
+   * - ``bytes``
+     - size of the copy
+   * - ``sha256``
+     - SHA-256 of the copy
+   * - ``stage``
+     - the make target that wrote the file, or ``source`` for a file of the repository
+
+The commit is that of the checkout that collects. Under ``make signoff`` it is the checkout that built
+the views as well, but a folder read through ``HANDOFF_FROM`` may come from another commit, as run B's
+did here. The excerpt below is from the slice::
+
+   # level	atu_slice
+   # commit	5e56840dde1b607c23bfb27a14871dd7b51d5af2 (dirty)
+   # build	/var/cache/rowlock-atu/build_hand/standin_runB
+   # clock layers	FAIL
+   file	bytes	sha256	stage
+   atu_slice.gds	57287892	f69cd44cb8d962cba11f14be76cd8c6dab389669b4cc983c1f8fc717a1eceb62	final-atu_slice, copied by views-atu_slice
+   atu_slice.lef	57825	44acd4e787b3954675ff25065318a6c0a0f38767cb0d49b6b33d4cb8d63b49ee	views-atu_slice
+   atu_slice_func.sdc	156521	4342a8c24b4043a501db209267e77531b64336093193580d31305f7d536a2c12	views-atu_slice
+   atu_slice_ss.lib	296862	0a3b43f67e1e97ec424b1fa1a21d9f6029844c2da608fbecf8b15f488f9f317d	views-atu_slice
+   grade/grade.tcl	6150	6d5bbc37c66c66107c5d86c029f9125883c5464f62f387b6d09426ffc04b15a5	source
+   atu_slice_clock_layers.rpt	13376	b09283c5848a2040f5e19760fd1ed4ea3b1c853bf61e145323d5e9e817169890	handoff-atu_slice (scripts/own/clock_layers.py)
+
+Run B's views hold no graded SS view, because its ``views.tcl`` wrote only the nominal ones, so the
+target stops on run B's folder as it must::
+
+   handoff failed: no graded SS view /var/cache/rowlock-atu/build_cleanB/atu_slice/views/atu_slice_ss_graded.lib, which views.tcl must write beside the nominal ones
+
+To exercise the rest, we read run B through a folder of links with a stand-in graded view, a copy of
+the nominal SS view with one comment line added. Both levels were then collected (13 files each), and
+the stand-in's row is left out of the excerpt above. A missing SDC file and a missing final database
+each stopped the target. No hand-off has yet been collected with a real graded view.
+
+Clock layer report
+------------------
+
+The report now counts a net as a trunk when a clock buffer, inverter or gate that passes the clock on
+is among its loads, as the plan defines it under Clock tree. Before, any net that reached a register was
+a leaf net, so a leaf net that also fed a buffer or clock gate was not checked. On run B's final
+databases (read-only, 2026-12-25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rule
+     - trunk nets
+     - trunk wire below the layers
+     - pin access
+     - other misses
+   * - slice
+     - before
+     - 78
+     - 205.3 um (60 segments)
+     - 159.1 um
+     - \-
+   * - slice
+     - now
+     - 78
+     - 205.3 um on 20 nets
+     - 159.1 um
+     - \-
+   * - top
+     - before
+     - 121
+     - 293.9 um (65 segments)
+     - 128.8 um
+     - 3 clock nets without wires
+   * - top
+     - now
+     - 120
+     - 407.7 um on 30 nets
+     - 134.0 um
+     - 3 clock nets without loads
+
+The slice's nets keep their class, because no slice net that reaches registers also feeds a buffer or
+gate that passes the clock on. At the top two leaf nets became trunks, and they add 113.8 um on M2 and
+M3. Both feed the repair buffers that the post-route repair hung beside their registers::
+
+   clknet_leaf_10_core_clk_regs      1    13     6.14    56.93     1.80 ...    61.42
+   net37511                          2     3     2.52    51.66     0.00 ...    52.40
+
+The three nets without loads are outputs of repair buffers (``wire37516``, ``max_length37520`` and
+``wire37521``) that drive nothing. They were reported before as nets without wires, and they are still
+misses. The tree's dummy loads (``clkload``) have no output net and count as sinks.

@@ -26,7 +26,7 @@ Figures come from two runs of `make signoff` from clean checkouts on 2026-12-25 
 | Static IR drop, top | at most 2.2% | met, 1.44% VDD and 1.57% VSS on run B's routed top with the scan_out nets renamed (ir check, 16:27); run B's own ir check measured nothing, and run A, before the mesh was widened, missed at 14.3% and 12.4% |
 | Hit latency, edge to edge | at most 6 cycles | 6 cycles (bench, run workload, in both runs' sign-off) |
 | Hit throughput | 4 translations per cycle | 4 (bench, run workload) |
-| Clock trunk layers | none below M5 (slice) or M6 (top) | missed, 205.3 um in the slice and 293.9 um at the top (own, run B) |
+| Clock trunk layers | none below M5 (slice) or M6 (top) | missed, 205.3 um in the slice and 407.7 um at the top (own, run B, with every net that feeds a buffer or clock gate counted as trunk) |
 | Hand-off views for slice and top | built by `make` | LEF, netlist, SPEF, SDC by mode, Liberty at SS, TT and FF, GDS for both levels in both runs |
 | Top with four routed slices at the long-life derates | SIGNOFF PASS | not passed. Run B's top sign-off (15:15) failed structure, gatesim, power and ir on the scan_out fault (see Status), equiv and rtl only on pending rows that those checks have outgrown, and record on the unmeasured power; routing, drc (the tool row), slack, clocks, electrical and levels are open. Run A's top failed drc and left equiv, rtl, routing, ir, slack, clocks, electrical and levels open |
 

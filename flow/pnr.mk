@@ -33,7 +33,7 @@ floorplan-$(1): build/$(1)/2_floorplan.odb
 
 # global placement, scan stitching, repair and legalization
 build/$(1)/.place.sha256: build/$(1)/2_floorplan.odb FORCE
-	@$$(STAMP) $$@ build/$(1)/.floorplan.sha256 $$(call pnr_common,$(1)) $(PNR)/place.tcl $(PNR)/scan_stitch.tcl \
+	@$$(STAMP) $$@ build/$(1)/.floorplan.sha256 $$(call pnr_common,$(1)) $(PNR)/place.tcl $(PNR)/scan_stitch.tcl $(PNR)/scan_procs.tcl \
 	  $(PNR)/report_place.tcl
 
 build/$(1)/3_place.odb: build/$(1)/.place.sha256

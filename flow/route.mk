@@ -25,16 +25,17 @@ clock_picture = $(PYTHON_EXE) $(PNR)/picture_clock.py build/$(1)/$(2).def build/
   $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef)
 
 # Levels whose final database starts from the post-route repair (make eco-LEVEL) rather than from
-# 5_route.odb. None by default yet, because the top is built on the slice's views: the slice's ECO
-# changes them, and the top's tree and route must then be built again.
-ECO_LEVELS ?=
+# 5_route.odb
+ECO_LEVELS ?= atu_slice atu_top
 routed_db = build/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_2_eco,5_route).odb
 routed_stamp = build/$(1)/.$(if $(filter $(1),$(ECO_LEVELS)),eco,route).sha256
 
 define route_level
 # clock tree, and repair at SS and FF
 build/$(1)/.cts.sha256: build/$(1)/3_place.odb $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef) FORCE
-	@$$(STAMP) $$@ build/$(1)/.place.sha256 $$(call route_common,$(1)) $(PNR)/cts.tcl
+	@$$(STAMP) $$@ build/$(1)/.place.sha256 $$(call route_common,$(1)) $(PNR)/cts.tcl \
+	  $(addprefix $(PNR)/cts/,sinks.tcl tree.tcl gates.tcl balance.tcl rounds.tcl slew.tcl repair.tcl) \
+	  $(PNR)/scan_reorder.tcl $(PNR)/scan_procs.tcl
 
 build/$(1)/4_cts.odb: build/$(1)/.cts.sha256
 	$$(call route_env,$(1)) $$(OPENROAD) $(PNR)/cts.tcl 2>&1 | tee build/$(1)/4_cts.log

@@ -3,131 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Bus bits are named scan_in[0] or, from a netlist with split ports, scan_in\[0\].
-proc find_port {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set bterm [$block findBTerm $candidate]
-    if {$bterm ne "NULL"} {
-      return $bterm
-    }
-  }
-  utl::error FLW 120 "No port $name."
-}
-
-proc port_net {name} {
-  set block [ord::get_db_block]
-  set bterm [find_port $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc output_net {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set inst [$iterm getInst]
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[[$iterm getMTerm] getName]_scan"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# A buffer tree that the placer built on the old net is removed once it drives nothing. At the top,
-# eight of them had stayed behind scan_in, on the way from the port to u_slice0.
-proc move_input {iterm net} {
-  set old [$iterm getNet]
-  if {$old eq $net} {
-    return
-  }
-  if {$old ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-  if {$old ne "NULL"} {
-    set driver [$old getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-      drop_dangling $old
-    }
-  }
-}
-
-# Remove a net that drives nothing any more, and the cells left driving only it, back to the ports
-proc drop_dangling {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-    lappend drivers [$iterm getInst]
-  }
-  odb::dbNet_destroy $net
-  foreach inst $drivers {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {![$iterm isInputSignal]} {
-        return
-      }
-      lappend inputs [$iterm getNet]
-    }
-    odb::dbInst_destroy $inst
-    foreach input $inputs {
-      drop_dangling $input
-    }
-  }
-}
-
-# A scan output port is tied low or fed straight from scan_in until here. Hang it on the chain's last
-# net instead.
-proc drive_port {name net} {
-  set bterm [find_port $name]
-  set old [$bterm getNet]
-  if {$old eq $net} {
-    return
-  }
-  if {$old ne "NULL"} {
-    $bterm disconnect
-  }
-  $bterm connect $net
-  if {$old ne "NULL"} {
-    drop_dangling $old
-  }
-
-  # A net that keeps the port's name after the port has left it is written to Verilog under that name,
-  # which ties it to the port again. At the top, u_slice3's scan_out pins then drove the scan_out ports
-  # beside the chains' last flops.
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set stale [$block findNet $candidate]
-    if {$stale ne "NULL" && $stale ne $net && [llength [$stale getBTerms]] == 0} {
-      $stale rename "[string map {[ _ ] {}} $name]_chain"
-    }
-  }
-}
-
-proc block_pin {inst name} {
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set iterm [$inst findITerm $candidate]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  utl::error FLW 125 "No pin $name on [$inst getName]."
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 # Columns of equal count, each walked in bands from one end to the other, alternating across.
 proc order_chains {flops count direction band} {
@@ -186,16 +62,6 @@ proc order_chains_by_band {flops count direction band} {
     set offset [expr {($offset + $total) % $count}]
   }
   return $chains
-}
-
-proc is_first_sync_stage {inst} {
-  set name [string map {\\ {}} [$inst getName]]
-  foreach pattern $::sync_first_stage {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # scan flops by clock domain
@@ -281,6 +147,8 @@ foreach {clock count} $scan_chains {
   }
 }
 close $chain_file
+# The tree's stage reorders the chains from this copy, so that it can run again on the same placement.
+file copy -force $build_dir/scan_chains.tsv $build_dir/3_place_scan_chains.tsv
 
 # Clock gates must pass the clock in shift, so every ICG's SE is on scan_en.
 foreach inst [insts_of ICG*] {

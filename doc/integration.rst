@@ -256,12 +256,30 @@ Because the scan flip-flops have only an inverted output, a chain may invert its
 writes each chain's length and inversion for the pattern generator. Clock gates pass the clock while
 ``scan_en`` is 1. In functional mode ``scan_en`` must be held at 0.
 
+Timing views and derates
+------------------------
+
+Each level is written as four Liberty models, each in a session with one corner loaded. Three are
+nominal (``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``) and carry no long-life derate. The only
+factor left in them is the 10% each way on the SRAMs, which have typical views alone. The fourth,
+``LEVEL_ss_graded.lib``, is the SS model with the whole grade applied (1.11 late, 0.95 early on data and
+0.89 early on clocks).
+
+The top is timed with the slice's nominal models, and the top's own SDC applies the grade once to every
+cell, the slices included. Before this change the slice's arcs took the grade twice, once inside its
+model and once from the top's SDC. Note that the top's SDC derates the model's delay arcs (clock to
+output, clock tree paths), not its setup and hold constraints, so the slice's input checks at the top
+carry no grade. The flat timing of the top with the four slices, which the project runs as its own
+check, times every path of both levels with the grade and covers this.
+
+The chip should use the graded SS model of ``atu_top`` where its own SDC has no long-life derate, and
+the nominal models where it applies the grade itself.
+
 Hand-off views
 --------------
 
-For ``atu_slice`` and ``atu_top`` the build produces GDS, LEF, the netlist, Liberty at the derated SS
-corner, SPEF, SDC by mode, the grade script and the clock layer report. The Liberty model of the top
-includes the long-life derates, so the chip's timing of the ports uses it as it stands.
+For ``atu_slice`` and ``atu_top`` the build produces GDS, LEF, the netlist, Liberty models (nominal and
+graded, see above), SPEF, SDC by mode, the grade script and the clock layer report.
 
 ``make handoff`` collects them for each level into ``build/handoff/LEVEL/`` (``make signoff`` does the
 same once both levels have their views). It fails when a file is missing or empty, when the LEF has no

@@ -155,7 +155,35 @@ global_route -end_incremental -congestion_report_file $build_dir/5_2_congestion.
 global_connect
 
 # detailed route
-detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The router can stop on a pin that has no access point (DRT-1231), also on a net that the ECO did not
+# touch. That net's wires and those of its cell's other nets come off, and the route runs again.
+set retries 0
+while {[catch {tee -file $build_dir/5_2_eco_route.log \
+    {detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1}} message]} {
+  set stream [open $build_dir/5_2_eco_route.log]
+  set found [regexp {Pin (\S+)/[^/\s]+ does not have access point} [read $stream] -> inst_name]
+  close $stream
+  set inst "NULL"
+  if {$found} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+  }
+  if {$retries >= 4 || $message ne "DRT-1231" || $inst eq "NULL"} {
+    utl::error FLW 155 "Detailed routing after the ECO stopped: $message"
+  }
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  incr retries
+  utl::warn FLW 156 "No access point on [$inst getName]: its nets are routed again (retry $retries)."
+}
 check_antennas -report_file $build_dir/5_2_eco_antennas.rpt
 if {![design_is_routed]} {
   utl::error FLW 152 "Detailed routing left nets unrouted after the ECO."

@@ -466,39 +466,68 @@ the same orientation, ``u_slice0`` at the north. A strip of 6 um along the west 
 port buffers for ``rq_``, and each slice's request lane sits beside it. The top's own column lies east of
 the slices.
 
-The outline follows from the slice and the channels:
+Each slice is placed as a whole, so its pins and rows only line up with the top's when its origin is
+a whole number of the top's track and row pitches. The slice has signal pins on M4 (0.048 um pitch) and
+its clock and supply pins on M6 (0.064 um pitch), and its rows come in pairs of 2 x 0.27 um. The least
+common multiple of 0.54, 0.048 and 0.064 um is 8.64 um, so every slice origin and the pitch between
+slices are whole multiples of 8.64 um. In run B the pitch was 90.72 um (10.5 x 8.64), so every other slice
+stood half an M6 track off the top's tracks, and the router left two shorts at the ``core_clk`` pins of
+``u_slice1`` and ``u_slice3``.
+
+The floorplan script derives the outline from the slice size and this grid:
 
 .. list-table::
    :header-rows: 1
 
    * - dimension
-     - sum
+     - rule
      - um
+   * - slice pitch
+     - 79.92 + at least 5.4 of channel, rounded up to 8.64
+     - 86.4 (10 x 8.64)
+   * - channel
+     - 86.4 - 79.92
+     - 6.48
+   * - origin of ``u_slice3``
+     - core margin 1.08 + 2.16, rounded up to 8.64
+     - 8.64
+   * - north edge of ``u_slice0``
+     - 8.64 + 3 x 86.4 + 79.92
+     - 347.76
    * - height
-     - margins + 4 x 79.9 + 3 x 10.8
-     - 360.7
-   * - width (360.7 / 1.5)
-     - 6 + 149.5 + the top's column
-     - 240.5
+     - 347.76 + 2.16 + core margin 1.08, rounded up to 2.16
+     - 352.08
+   * - width (352.08 / 1.5, whole sites)
+     - 6.48 + 149.47 + the top's column
+     - 234.74
 
-The first plan, with slices of 136 by 72 um, gave 220 by 330 um. The channels between slices are
-10.8 um, within the 12 um allowed. They are plain channels and hold no
-cells. Only the scan links between slices and the power straps cross them. The 6 um above ``u_slice0``
-and below ``u_slice3`` keep the slices off the die edge and hold the south edge's pin buffers.
+So the slice origins are 8.64, 95.04, 181.44 and 267.84 um, which are 135, 1,485, 2,835 and 4,185 M6
+pitches and 16, 176, 336 and 496 row pairs. The die is 82,646 um2 at 1.4999:1. The first plan, with
+slices of 136 by 72 um, gave 220 by 330 um. The channels between slices are 6.48 um, within the 12 um
+allowed. They are plain channels and hold no cells. Only the scan links between slices, a ``scan_en``
+buffer at each channel's east end and the power straps cross them. The 7.6 um below ``u_slice3`` and
+3.2 um above ``u_slice0`` keep the slices off the die edge and hold the south edge's pin buffers.
 
 The neighbor bus sets the least width of the column. Its 577 pins (576 data and the valid) on M5, at two
 tracks of 0.048 um each, need 577 x 2 x 0.048 = 55.4 um, so about 56 um of the north edge and the same
 on the south edge, where ``nb_out`` bit i stands straight below ``nb_in`` bit i. The 1.5:1 outline gives
-the column about 85 um, which also holds a leaf SRAM (33.25 um wide) and the walker logic beside it.
+the column about 77 um, which also holds a leaf SRAM (33.25 um wide) and the walker logic beside it.
 
 From west to east the column holds:
 
-- a band beside the slices' east edges with the fill broadcast register, the ``cfg_`` fan-out, the walk
-  arbiter and the clock spine,
-- the walker logic,
-- the walker's three SRAMs against the east edge with their pins facing west. The two leaf SRAMs stand
-  either side of mid-height with a gap between them for the clock input, and the directory stands north
-  of the upper leaf SRAM.
+- a band beside the slices' east edges with the ``cfg_`` fan-out, each slice's walk buffer level with
+  that slice's ``wk_`` pins, and the clock spine,
+- the walker pipeline, from the walk arbiter's pick to the fill register, in the pocket between the two
+  leaf SRAMs west of the directory, and in the strip north of the ``cfg_`` fan-out, which reaches just
+  past the middle of the four slices' ``wk_`` pins,
+- the walker's three SRAMs against the east edge with their pins facing west. The directory stands at
+  mid-height, and the two leaf SRAMs stand north and south of it.
+
+The ``cfg_`` fan-out is centred between the ``cfg_`` pins of ``u_slice0`` and ``u_slice3``. The walk
+buffers are left out of the walker's region, because each one captures its slice's ``wk_`` pins and
+should stand beside them. The arbiter's pick and the 4:1 select to ``w0_vpn_q`` then stand between
+the four buffers, and only the buffers' outputs run up to half the column, from a register at the
+start of the cycle.
 
 Bus stage 1 is at the north end under the ``nb_in`` pins and bus stage 2 at the south end above the
 ``nb_out`` pins. The ring node is at the south end, and the ring, reset and ring clock pins are on the

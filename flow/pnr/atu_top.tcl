@@ -7,7 +7,8 @@ set macro_halo {1.08 1.08}
 set tap_distance 25
 set signal_layers M2-M7
 set slice_x 6.48
-set slice_channel 10.8
+# least channel between slices, before rounding up to the slice grid
+set slice_channel 5.4
 set end_band 21.6
 
 # power grid
@@ -24,7 +25,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The timing-driven placer's own buffers are not kept. Those placed over a slice were legalized far off
 # (a tr_data lane ran 80 um west along the south margin and back), and those on the scan nets were
 # left behind by the stitching.
-set placement_modes {-timing_driven -keep_resize_below_overflow 0}
+# Global placement checks each region for divergence against the HPWL of the whole design. With the
+# default phi coefficient of 1.05 the HPWL jumped by 8 to 10% in one step as the main region spread,
+# a region was flagged, and every region went back to a snapshot with the walker still in one heap.
+# At 1.02 the density penalty rises more slowly and no region is flagged.
+set placement_modes {-timing_driven -keep_resize_below_overflow 0 -max_phi_coef 1.02}
 set place_density 0.55
 set cell_padding 1
 set slew_margin 10
@@ -33,6 +38,10 @@ set slew_margin 10
 set setup_margin 15
 # Slices and SRAMs alone fill 63% of the core, so the ceiling for repair is set above the slice's.
 set max_utilization 75
+# Hold repair at the top uses buffers only. The HB delay cells are about three times slower at SS than
+# at FF, and on the neighbor bus inputs three of them took 334 of the 389 ps that stage 1 has at SS.
+# Their outputs also gave 88 of run B's 231 slew misses.
+set hold_delay_cells {}
 
 # scan
 set scan_chains {core_clk 8 ring_clk 1}

@@ -1,26 +1,52 @@
 # Top outline, slices, macros, pins and keep-outs
 
-# outline
-# The slice column sets the height, with a margin at each end, and the width is two thirds of it.
+# slice grid
+# Each slice origin must be a whole number of row pairs and of M4 and M6 pitches from the die origin,
+# so that the slice's rows match the top's and its pins lie on the top's tracks. Half an M6 track off,
+# the router left shorts at core_clk.
+proc round_up {value step} {
+  expr {$step * ceil($value / $step - 1e-6)}
+}
+proc greatest_divisor {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set grid [expr {2 * [[[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t] getHeight]}]
+foreach layer {M4 M6} {
+  set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+  set grid [expr {$grid * $pitch / [greatest_divisor $grid $pitch]}]
+}
+set grid [ord::dbu_to_microns $grid]
 set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {[ord::get_db_block] findInst $name}]
 lassign [macro_size [lindex $slices 0]] slice_width slice_height
-set stack [expr {4 * $slice_height + 3 * $slice_channel}]
-set die_height [expr {2.16 * ceil(($stack + 2 * $core_margin + 2 * $stack_margin) / 2.16)}]
+set slice_pitch [round_up [expr {$slice_height + $slice_channel}] $grid]
+set channel [expr {$slice_pitch - $slice_height}]
+if {$channel > 12.0} {
+  utl::error FLW 115 [format "Channel of %.2f um between slices is over 12 um." $channel]
+}
+
+# outline
+# The slice column sets the height, from its south end on the first grid line clear of the margins,
+# and the width is two thirds of it.
+set stack_south [round_up [expr {$core_margin + $stack_margin}] $grid]
+set stack_north [expr {$stack_south + 3 * $slice_pitch + $slice_height}]
+set die_height [round_up [expr {$stack_north + $stack_margin + $core_margin}] 2.16]
 set die_width [expr {0.054 * round($die_height / 1.5 / 0.054)}]
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-utl::info FLW 113 [format "Die %.2f x %.2f um for slices of %.2f x %.2f um." $die_width $die_height $slice_width $slice_height]
+utl::info FLW 113 [format "Die %.2f x %.2f um for slices of %.2f x %.2f um at a pitch of %.2f um." \
+  $die_width $die_height $slice_width $slice_height $slice_pitch]
 initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 lassign $core_area core_west core_south core_east core_north
 
-# Slices in one column on the west side, u_slice0 at the north, all in R0, with equal channels between
-# them and the rest of the height split north and south.
-set y [expr {$core_north - ($core_north - $core_south - $stack) / 2 - $slice_height}]
-foreach slice $slices {
+# Slices in one column on the west side, u_slice0 at the north, all in R0
+foreach slice $slices k {0 1 2 3} {
+  set y [expr {$stack_south + (3 - $k) * $slice_pitch}]
   place_macro -macro_name [$slice getName] -orientation R0 -location [list $slice_x $y]
   $slice setPlacementStatus FIRM
-  set y [expr {$y - $slice_height - $slice_channel}]
 }
 
 # Channels between slices
@@ -77,7 +103,7 @@ foreach inst [concat $directory $leaves] {
 # Neighbor bus stage 1 at the column's north end, stage 2 and the ring side of the ring node at its
 # south end. The core side stays free, because its cfg_ registers feed all four slices. The regions are
 # inclusive, so other cells may still use the space that the groups leave.
-proc region {name box patterns} {
+proc region {name box patterns {exclude {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -87,6 +113,18 @@ proc region {name box patterns} {
   set members 0
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ {}} [$inst getName]]
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set excluded 0
+    foreach pattern $exclude {
+      if {[string match $pattern $inst_name]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern $inst_name]} {
         $group addInst $inst
@@ -98,19 +136,39 @@ proc region {name box patterns} {
   utl::info FLW 114 "Region $name holds $members cells."
 }
 set column_west [expr {$slice_x + $slice_width + [lindex $macro_halo 0]}]
+
+proc slice_pin_y {slice pin} {
+  set iterm [$slice findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$slice findITerm [string map {[ \\[ ] \\]} $pin]]
+  }
+  set box [$iterm getBBox]
+  ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 region bus_stage1 [list $column_west [expr {$core_north - $end_band}] $core_east $core_north] \
   {u_neighbor_bus.*stage1_* u_neighbor_bus.*u_stage1_gate*}
 region bus_stage2_ring [list $column_west $core_south $core_east [expr {$core_south + $end_band}]] \
   {nb_out_data* nb_out_valid* u_neighbor_bus.*u_stage2_gate* u_ring_node.* u_ring_reset_sync.*}
 
 # The core side of the ring node drives the cfg_ pins of all four slices, so its registers stand beside
-# the slices' east edges at mid-height. Placed freely, they went south toward the ring node, and
-# cfg_addr to u_slice0 missed setup by up to 41 ps. The region leaves the column's first 3.24 um to
-# the scan_en buffers of the channels.
+# the slices' east edges, centred between the cfg_ pins of u_slice0 and u_slice3. Placed freely, they
+# went south toward the ring node, and cfg_addr to u_slice0 missed setup by up to 41 ps. At 24 um wide,
+# the address registers stood at the region's east edge, and the buffer tree to u_slice3 ran by way of
+# the walker's SRAM addresses (13 ps short). The region leaves the column's first 3.24 um to the
+# scan_en buffers of the channels.
 set cfg_band 24.0
+set cfg_width 12.96
 set cfg_west [expr {$column_west + 3.24}]
-region ring_core [list $cfg_west [expr {$middle - $cfg_band}] [expr {$cfg_west + $cfg_band}] \
-  [expr {$middle + $cfg_band}]] {u_ring_core.*}
+set cfg_pins {}
+foreach slice [list [lindex $slices 0] [lindex $slices end]] {
+  foreach pin {cfg_valid cfg_rdata[31]} {
+    lappend cfg_pins [slice_pin_y $slice $pin]
+  }
+}
+set cfg_middle [expr {([tcl::mathfunc::min {*}$cfg_pins] + [tcl::mathfunc::max {*}$cfg_pins]) / 2}]
+region ring_core [list $cfg_west [expr {$cfg_middle - $cfg_band}] [expr {$cfg_west + $cfg_width}] \
+  [expr {$cfg_middle + $cfg_band}]] {u_ring_core.*}
 
 # Each slice's reset register and registered walk ready stand beside the slice pin that they drive, as
 # the slice's input budgets assume, clear of the bus bands. Placed freely, they sat up to 137 um off.
@@ -125,16 +183,27 @@ foreach slice $slices k {0 1 2 3} {
   }
 }
 
+# Walker pipeline in the pocket between the leaf SRAMs, east of the ring core and west of the directory
+# The arbiter's buffer for each slice stays out, so that it stands at that slice's wk_ pins. A walker
+# region that took the buffers too missed setup by 235 ps.
+set leaf_north [ord::dbu_to_microns [[[lindex $leaves 0] getBBox] yMin]]
+set leaf_south [ord::dbu_to_microns [[[lindex $leaves 1] getBBox] yMax]]
+set directory_west [ord::dbu_to_microns [[$directory getBBox] xMin]]
+region walker [list [expr {$cfg_west + $cfg_width}] [expr {$leaf_south + [lindex $macro_halo 1]}] \
+  [expr {$directory_west - [lindex $macro_halo 0] - 3.24}] [expr {$leaf_north - [lindex $macro_halo 1]}]] \
+  {u_walker.*} {u_walker.u_arbiter.gen_buffer*}
+
+# The walker's region also takes the strip north of the ring core, up to 10.8 um past the middle of the
+# slices' wk_ pins, so that the arbiter's pick and the W0 registers can stand between the four walk
+# buffers. Bounded by the ring core's east edge or the leaf SRAM's south edge, they sat on that edge.
+set walk_pins [lmap slice $slices {slice_pin_y $slice wk_valid}]
+set walk_middle [expr {([tcl::mathfunc::min {*}$walk_pins] + [tcl::mathfunc::max {*}$walk_pins]) / 2}]
+odb::dbBox_create [$block findRegion walker] [ord::microns_to_dbu $cfg_west] \
+  [ord::microns_to_dbu [expr {$cfg_middle + $cfg_band}]] [ord::microns_to_dbu [expr {$cfg_west + $cfg_width}]] \
+  [ord::microns_to_dbu [expr {max($leaf_north - [lindex $macro_halo 1], $walk_middle + 10.8)}]]
+
 # Request and translated-request pins stand level with the slice pins that they serve, so each lane
 # runs straight in from the west edge and straight out across the column on M6.
-proc slice_pin_y {slice pin} {
-  set iterm [$slice findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set iterm [$slice findITerm [string map {[ \\[ ] \\]} $pin]]
-  }
-  set box [$iterm getBBox]
-  ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 foreach slice $slices k {0 1 2 3} {
   set lanes [list rq_valid "rq_valid\[$k\]" rq_ready "rq_ready\[$k\]"]
   for {set j 0} {$j < 96} {incr j} {

@@ -11,9 +11,9 @@ specified in :doc:`interface`, and the internal design in :doc:`plan`.
 Block outline and pins
 ----------------------
 
-The outline is 240.5 by 360.7 um (1.5:1) at placement, and it is fixed at RTL freeze from the first
-routed slice. The block routes signals on M1 to M7. M8 and M9 carry its power mesh, which expects a bump
-site for each rail on a 50 um pitch. The pins by edge are listed in :doc:`plan`, section Floorplan.
+The outline is 234.74 by 352.08 um (1.5:1). The slices stand on a grid of 8.64 um, a whole multiple of
+the row pair and of the M4 and M6 pitches, so that every slice pin lies on the top's tracks. The block routes signals on M1 to M7. M8 and M9
+carry its power mesh, which expects a bump site for each rail on a 50 um pitch. The pins by edge are listed in :doc:`plan`, section Floorplan.
 Requests enter on the west, translations leave on the east with ``core_clk`` at mid-height, the
 neighbor's bus enters over the east part of the north edge and leaves straight below on the south edge,
 and the ring, ring clock, resets, ``scan_en`` and scan chain 8 use the south edge. Scan chains 0 to 7

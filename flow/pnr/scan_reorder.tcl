@@ -16,7 +16,8 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# Nearest flop first inside a leaf, then the leaf whose nearest flop is closest
+# Nearest flop first inside a leaf, then the leaf whose nearest flop is closest. The last flop's leaf
+# comes last and ends on it, because the chain's output runs from there to its port or its next block.
 proc order_by_leaf {flops} {
   set leaves [dict create]
   set where [dict create]
@@ -24,12 +25,17 @@ proc order_by_leaf {flops} {
     dict lappend leaves [leaf_net $inst] $inst
     dict set where $inst [centre $inst]
   }
+  set last [lindex $flops end]
+  set last_leaf [leaf_net $last]
   set here [dict get $where [lindex $flops 0]]
   set leaf [leaf_net [lindex $flops 0]]
   set order {}
   while {[dict size $leaves]} {
     set left [dict get $leaves $leaf]
     dict unset leaves $leaf
+    if {$leaf eq $last_leaf} {
+      set left [lsearch -all -inline -not -exact $left $last]
+    }
     while {[llength $left]} {
       set best 0
       set best_distance inf
@@ -47,6 +53,9 @@ proc order_by_leaf {flops} {
     }
     set best_distance inf
     dict for {name members} $leaves {
+      if {$name eq $last_leaf && [dict size $leaves] > 1} {
+        continue
+      }
       foreach inst $members {
         set d [distance $here [dict get $where $inst]]
         if {$d < $best_distance} {
@@ -55,6 +64,9 @@ proc order_by_leaf {flops} {
         }
       }
     }
+  }
+  if {[lsearch -exact $order $last] < 0} {
+    lappend order $last
   }
   return $order
 }

@@ -159,7 +159,7 @@ global_connect
 # touch. That net's wires and those of its cell's other nets come off, and the route runs again.
 set retries 0
 while {[catch {tee -file $build_dir/5_2_eco_route.log \
-    {detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1}} message]} {
+    [list detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]} message]} {
   set stream [open $build_dir/5_2_eco_route.log]
   set found [regexp {Pin (\S+)/[^/\s]+ does not have access point} [read $stream] -> inst_name]
   close $stream

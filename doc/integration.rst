@@ -259,31 +259,31 @@ writes each chain's length and inversion for the pattern generator. Clock gates 
 Timing views and derates
 ------------------------
 
-Each level is written as four Liberty models, each in a session with one corner loaded. Three are
-nominal (``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``) and carry no long-life derate. The only
-factor left in them is the 10% each way on the SRAMs, which have typical views alone. The fourth,
-``LEVEL_ss_graded.lib``, is the SS model with the whole grade applied (1.11 late, 0.95 early on data and
-0.89 early on clocks).
+Each level is written as three Liberty models (``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``),
+each in a session with one corner loaded. OpenROAD's ``write_timing_model`` leaves every
+``set_timing_derate`` out of the model. We checked this on the slice's final layout of the evening trial
+(2026-12-25, 19:50 UTC): a model written with a late derate of 2.0 and an early derate of 0.5 was the
+same file as one written with none. So the models are nominal, and this also holds for the views of
+the earlier runs. The grade is applied once, by the SDC of whoever times the block, which for the top
+is its own SDC. An earlier note that the slice's arcs were derated twice at the top was wrong.
 
-The top is timed with the slice's nominal models, and the top's own SDC applies the grade once to every
-cell, the slices included. Before this change the slice's arcs took the grade twice, once inside its
-model and once from the top's SDC. Note that the top's SDC derates the model's delay arcs (clock to
-output, clock tree paths), not its setup and hold constraints, so the slice's input checks at the top
-carry no grade. The flat timing of the top with the four slices, which the project runs as its own
-check, times every path of both levels with the grade and covers this.
+The top's SDC derates cell and net delays (``-cell_delay``, ``-net_delay``), not setup and hold
+constraints, so the slice's input checks at the top carry no grade, and neither does the 10% on the
+SRAMs inside the slice. The flat timing of the top with the four slices, which the project runs as
+its own check, times every path of both levels with the grade and covers this.
 
-The chip should use the graded SS model of ``atu_top`` where its own SDC has no long-life derate, and
-the nominal models where it applies the grade itself.
+The chip should time ``atu_top`` with these models and apply the grade from ``long_life.sdc`` to the
+block's cells in its own SDC. A model with the grade built in is not produced yet.
 
 Hand-off views
 --------------
 
-For ``atu_slice`` and ``atu_top`` the build produces GDS, LEF, the netlist, Liberty models (nominal and
-graded, see above), SPEF, SDC by mode, the grade script and the clock layer report.
+For ``atu_slice`` and ``atu_top`` the build produces GDS, LEF, the netlist, the nominal Liberty models
+(see above), SPEF, SDC by mode, the grade script and the clock layer report.
 
 ``make handoff`` collects them for each level into ``build/handoff/LEVEL/`` (``make signoff`` does the
 same once both levels have their views). It fails when a file is missing or empty, when the LEF has no
-supply pins or obstructions, or when the graded view is missing or the same as the nominal one.
+supply pins or obstructions, or when a Liberty model has no cell of the level.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +300,8 @@ supply pins or obstructions, or when the graded view is missing or the same as t
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints by mode as the final session resolves them
      - ``make views-LEVEL``
-   * - ``LEVEL_ss_graded.lib``
-     - timing model at SS with the long-life grade applied
-     - ``make views-LEVEL``
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - nominal timing models (the slice's are those that the top is timed with)
+     - nominal timing models, which the top is timed with
      - ``make views-LEVEL``
    * - ``grade/grade.tcl``, ``grade/long_life.sdc``
      - the grade script and its constraints

@@ -35,19 +35,8 @@ switch $view {
     read_timing
     set tag [dict get {slow ss typical tt fast ff} $view]
 
-    # graded SS view for hand-off
-    if {$view eq "slow"} {
-      write_timing_model -library_name ${level}_ss_graded -cell_name $level $views_dir/${level}_ss_graded.lib
-    }
-
-    # Nominal views, which the top is timed with, so that its SDC applies the grade once. The SRAMs keep
-    # the 10% each way that their typical-only views carry beyond the grade.
-    unset_timing_derate
-    set srams [get_lib_cells -quiet */fake*]
-    if {[llength $srams]} {
-      set_timing_derate -late -cell_delay 1.10 $srams
-      set_timing_derate -early -cell_delay 0.90 $srams
-    }
+    # write_timing_model takes no derate, so every view is nominal, and whoever times the block applies
+    # the grade (constraints/long_life.sdc) once.
     write_timing_model -library_name ${level}_$tag -cell_name $level $views_dir/${level}_$tag.lib
   }
 }

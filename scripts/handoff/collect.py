@@ -50,7 +50,6 @@ def file_list(level, build, clock_report):
         (views / f"{level}.spef", f"{level}.spef", final),
         (views / f"{level}_func.sdc", f"{level}_func.sdc", stage),
         (views / f"{level}_shift.sdc", f"{level}_shift.sdc", stage),
-        (views / f"{level}_ss_graded.lib", f"{level}_ss_graded.lib", stage),
     ]
     files += [(views / f"{level}_{corner}.lib", f"{level}_{corner}.lib", stage) for corner in ("ss", "tt", "ff")]
     files += [
@@ -73,9 +72,6 @@ def collect(arguments):
     build = Path(arguments.build)
     out = Path(arguments.out)
     files = file_list(arguments.level, build, Path(arguments.clock_report))
-    graded = build / arguments.level / "views" / f"{arguments.level}_ss_graded.lib"
-    if not graded.is_file():
-        raise HandoffError(f"no graded SS view {graded}, which views.tcl must write beside the nominal ones")
     missing = [str(source) for source, _, _ in files if not source.is_file() or source.stat().st_size == 0]
     if missing:
         raise HandoffError("missing or empty: " + ", ".join(missing))
@@ -85,11 +81,9 @@ def collect(arguments):
     views = build / level / "views"
     expect_text(views / f"{level}.lef", [rf"^MACRO {level}$", r"USE POWER", r"USE GROUND", r"^\s*OBS\b"],
                 "an abstract with supply pins and obstructions")
-    for corner in ("ss_graded", "ss", "tt", "ff"):
+    for corner in ("ss", "tt", "ff"):
         expect_text(views / f"{level}_{corner}.lib", [r"^library\s*\(", rf'cell\s*\(\s*"?{level}"?\s*\)'],
                     f"a Liberty model of {level}")
-    if sha256(views / f"{level}_ss_graded.lib") == sha256(views / f"{level}_ss.lib"):
-        raise HandoffError(f"{level}_ss_graded.lib is the same file as the nominal {level}_ss.lib")
     expect_text(Path(arguments.clock_report), [rf"^clock_layers {level}: (PASS|FAIL)$"], "a clock layer report")
 
     commit, state = source_commit()

@@ -121,9 +121,8 @@ dict for {chain elements} $chains {
     incr crossings_after [expr {[leaf_net [lindex $order $k]] ne [leaf_net [lindex $order $k-1]]}]
   }
 
-  # The chain's input net stays, and its output moves to the new last flop.
+  # The chain's input net stays.
   set net [[[lindex $flops 0] findITerm SI] getNet]
-  set last_net [[[lindex $flops end] findITerm QN] getNet]
   foreach inst $order {
     move_input [$inst findITerm SI] $net
     set net [output_net [$inst findITerm QN]]
@@ -131,22 +130,10 @@ dict for {chain elements} $chains {
     incr position
   }
 
-  # The port may hang on a buffer behind the old last flop.
-  set port_name "scan_out\[$chain\]"
-  set from [[find_port $port_name] getNet]
-  set buffer_input ""
-  while {$from ne $last_net} {
-    set driver [$from getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-      utl::error FLW 162 "$port_name does not follow the last flop of chain $chain."
-    }
-    set buffer_input [[$driver getInst] findITerm A]
-    set from [$buffer_input getNet]
-  }
-  if {$buffer_input eq ""} {
-    drive_port $port_name $net
-  } else {
-    move_input $buffer_input $net
+  # The last flop stays, so the chain's output path is not touched. Moving a buffer on that path had
+  # rewired the functional loads that share it (three u_queue registers in a trial).
+  if {[lindex $order end] ne [lindex $flops end]} {
+    utl::error FLW 162 "Chain $chain no longer ends on its last flop."
   }
 }
 close $chain_file

@@ -64,6 +64,13 @@ proc drop_dangling {net} {
     }
     lappend drivers [$iterm getInst]
   }
+
+  # Only buffers and tie cells go. A register or a gate that drives nothing is a fault to see, not to hide.
+  foreach inst $drivers {
+    if {![regexp {^(BUF|HB|TIE)} [[$inst getMaster] getName]]} {
+      return
+    }
+  }
   odb::dbNet_destroy $net
   foreach inst $drivers {
     set inputs {}

@@ -38,10 +38,6 @@ set slew_margin 10
 set setup_margin 15
 # Slices and SRAMs alone fill 63% of the core, so the ceiling for repair is set above the slice's.
 set max_utilization 75
-# Hold repair at the top uses buffers only. The HB delay cells are about three times slower at SS than
-# at FF, and on the neighbor bus inputs three of them took 334 of the 389 ps that stage 1 has at SS.
-# Their outputs also gave 88 of run B's 231 slew misses.
-set hold_delay_cells {}
 
 # scan
 set scan_chains {core_clk 8 ring_clk 1}

@@ -36,11 +36,7 @@ if {![info exists hold_delay_cells]} {
 if {[llength $hold_delay_cells]} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
 }
-# The top's hold waits for global routing. On the tree's estimate its neighbor bus inputs missed by up to
-# 90 ps at FF where 37 ps were needed after routing, and the repair put 3,853 buffers into the bus band.
-if {[dict get {atu_slice 1 atu_top 0} $level]} {
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-}
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,10 +17,11 @@ set trunk_layers $grade_clock_trunk_layers($level)
 set_wire_rc -clock -layer [lindex $trunk_layers 0]
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 
-# Buffers that drive an output port from a tie cell get the port buffers' size. The timer sees a constant
-# there and repair leaves them alone, but sign-off judges their slew into the port's load (a BUFx2 gave
-# cfg_status[0] 140 ps).
+# Buffers that drive an output port from a tie cell get the port buffers' size and a place beside the
+# pin. The timer sees a constant there and repair leaves them alone, but sign-off judges their slew into
+# the port's load (a BUFx2 gave cfg_status[0] 140 ps, and a BUFx4 55 um from its pin 103 ps).
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -32,6 +33,11 @@ foreach port [$block getBTerms] {
   if {[string match BUF* [[$buffer getMaster] getName]] && $input ne "NULL" && [$input getFirstOutput] ne "NULL"
       && [string match TIE* [[[[$input getFirstOutput] getInst] getMaster] getName]]} {
     $buffer swapMaster $port_buffer
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    [[$input getFirstOutput] getInst] setLocation $x $y
   }
 }
 detailed_placement

@@ -451,3 +451,152 @@ and took setup from -8.0 to +15.4 ps before its detailed route. 91 of the 168 sl
 drivers at their largest size. Its detailed route stopped after two passes, with 65 violations left, on
 ``DRT-1231 Pin nb_out_data[147]$_DFF_P_/SE does not have access point``. A resized cell legalized
 next to that flop is the likely cause, but it was not examined.
+
+Closure trials of the evening
+-----------------------------
+
+These runs tried the fixes for the closure list one level at a time, in separate build folders, each
+from the placement or clock tree of an earlier build with ``make -o`` on the stages below. None of them
+is a clean-checkout run. A clean-checkout ``make signoff`` of e4dea6f (run C, 5 threads) was started
+at 20:16 UTC and had not finished when these records were written.
+
+Scan chains reordered by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run B's slice 1,478 of the 1,919 hold buffers ended on a scan input, and every one of them sat on a
+link between two flops of different clock leaf nets (1,418 links with buffers against none on links
+inside one leaf). The clock tree stage now reorders each chain after the tree is built
+(``flow/pnr/scan_reorder.tcl``): the flops of one leaf follow each other, nearest first, and the chain
+moves on to the nearest leaf. The chain keeps its flops, its first net and its last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - links between leaves
+     - hold buffers at the tree stage
+     - hold buffers routed
+     - utilization routed
+   * - run B
+     - 2,886
+     - 1,724
+     - 1,919
+     - 56.2%
+   * - trial s2 (905d4ae)
+     - 520
+     - 634
+     - 765
+     - 55.3%
+
+The first version of the reorder moved the last flop too and rewired the buffer behind the old last
+flop to the new one. On the slice that buffer also drove functional loads, and signoff's equiv, rtl and
+gatesim failed on trial s2::
+
+   fail registers: 3 of 4600 registers' next states differ from the synthesised netlist:
+   u_queue.candidate_index_q[3], u_queue.candidate_index_q[4], u_queue.candidate_valid_q
+
+``signoff run --only equiv`` on each stage's database placed the fault at the tree stage, the same
+check on the clock tree script without the reorder passed, and the reorder alone on the placed slice
+reproduced it. The reorder now keeps the chain's output path as stitched (5085658), and the same check
+on the placed slice with it passed 6 of 6. The scan edits also remove only buffers and tie cells that
+are left driving nothing (e4dea6f).
+
+Slice trial s2
+~~~~~~~~~~~~~~
+
+Trial s2 took the slice from its placement at 905d4ae through the split clock tree script, the reorder
+above, routing, the sizing ECO and the views, on 4 threads. Sign-off (``signoff run``, 19:47 to
+20:03 UTC) failed on equiv, rtl and gatesim from the reorder fault, and on the pending rows for slack
+and clock slew, which it had outgrown. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run B
+     - trial s2
+   * - setup at SS after route, after the ECO (ps)
+     - -10.1, not run
+     - -5.0, +0.3 (sign-off +0.27)
+   * - hold at FF (ps)
+     - +5.8
+     - +5.5
+   * - data slew over 80 ps at SS (pins)
+     - 50
+     - 5 (``cfg_status[0]`` 103.2 ps, the others up to 82.0 ps)
+   * - register clock pins over 50 ps at TT
+     - 18
+     - 0 (clocks passed)
+   * - tree pins over 50 ps at SS, worst (flow report)
+     - 52 at the tree stage
+     - 3, 56.4 ps
+   * - skew inside the slice (ps)
+     - 68.2
+     - 59.9
+   * - IR drop (% of VDD)
+     - 0.42, 0.45
+     - 0.45
+   * - clock trunk below M5 (own check, um)
+     - 205.3
+     - 165.9
+   * - utilization routed (own check)
+     - 56.2%
+     - 55.3% (pass)
+
+The ECO sized 21 drivers for slew and took setup from -5.0 to +0.1 ps. The ``cfg_status[0]`` buffer,
+which a tie cell feeds, stood 55 um from its pin, and it is now placed beside the pin (e4dea6f). The
+clock trunk wire below M5 is on M4 (229 um in all), on nets whose global route lies on M5 and M6,
+so the detailed router leaves the guides there. That is not fixed.
+
+The trial's first ECO stopped at the end of its detailed route (ODB-0269), because the route command
+went to ``tee`` in braces and the marker file's path kept ``$build_dir`` unsubstituted. It is passed
+as a list now (1e745ac). An earlier slice trial lost its routed database: a flow script in the same
+checkout was edited while the route ran, openroad read the shifted text at the end of the script and
+stopped on a closed channel, and make deleted the target. Runs now have checkouts of their own.
+
+Timing views
+~~~~~~~~~~~~
+
+``write_timing_model`` leaves every ``set_timing_derate`` out. On trial s2's final slice, a model
+written with a late derate of 2.0 and an early one of 0.5 equalled one written with none (19:50 UTC).
+The slice's views were therefore never graded, in this run or earlier ones, and the top's SDC grades
+the slices once. The integration notes say which view is for what.
+
+Top trials
+~~~~~~~~~~
+
+The top's floorplan now puts the slices on an 8.64 um grid (pitch 86.4 um, die 234.74 by 352.08 um,
+82,646 um2), which puts every slice pin on the top's M4 and M6 tracks, and gives the walker a region of
+two boxes. Placement gave +79.2 ps at SS (run B +32.4 ps) and +62.4 ps after a trial global route, and
+two small floorplan moves gave +17.4 and +21.4 ps. The trees and routes below were built on that
+placement with run B's slice views, whose outline and pins equal trial s2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - hold repair
+     - tree stage, SS setup (ps), hold buffers, slew misses
+     - global route
+   * - BUF only
+     - buffers only, tree and route stages
+     - -31.0 (a scan_out path), 3,853, 0
+     - had not finished after 45 minutes, stopped
+   * - at route
+     - buffers only, route stage only
+     - +18.3, 0, 0 (hold -77.4 at SS)
+     - its incremental route after the hold repair had not finished after 25 minutes, stopped
+   * - HB (d3ece71)
+     - HB delay cells, both stages, as in run B
+     - +13.0, 1,354, 112
+     - -101.7 ps before repair and -92.3 ps after, so the stage stopped at its -20 ps floor
+
+The -92.3 ps path runs from ``u_walker.w3_bank_q`` to ``u_walker.w4_codeword_q[56]``, with 121.6 ps on
+one wire, between the walker region's two boxes. The walker's region has to be one piece again, or its
+bank select has to be placed with the codeword registers. The tree gave 133.9 ps of skew with the
+slices' registers at SS (run B 139.5 ps). The clean run C uses the HB setting and will meet the same
+placement and the same path.
+
+The top's ECO was tried again on run B's routed top. After DRT-1231 the retry found the pin, took
+its nets' wires off and started a second detailed route, which was stopped by hand 14 minutes later to
+fix the tee fault above. The retry's route has not been seen to finish.

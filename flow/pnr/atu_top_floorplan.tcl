@@ -193,14 +193,9 @@ region walker [list [expr {$cfg_west + $cfg_width}] [expr {$leaf_south + [lindex
   [expr {$directory_west - [lindex $macro_halo 0] - 3.24}] [expr {$leaf_north - [lindex $macro_halo 1]}]] \
   {u_walker.*} {u_walker.u_arbiter.gen_buffer*}
 
-# The walker's region also takes the strip north of the ring core, up to 10.8 um past the middle of the
-# slices' wk_ pins, so that the arbiter's pick and the W0 registers can stand between the four walk
-# buffers. Bounded by the ring core's east edge or the leaf SRAM's south edge, they sat on that edge.
-set walk_pins [lmap slice $slices {slice_pin_y $slice wk_valid}]
-set walk_middle [expr {([tcl::mathfunc::min {*}$walk_pins] + [tcl::mathfunc::max {*}$walk_pins]) / 2}]
-odb::dbBox_create [$block findRegion walker] [ord::microns_to_dbu $cfg_west] \
-  [ord::microns_to_dbu [expr {$cfg_middle + $cfg_band}]] [ord::microns_to_dbu [expr {$cfg_west + $cfg_width}]] \
-  [ord::microns_to_dbu [expr {max($leaf_north - [lindex $macro_halo 1], $walk_middle + 10.8)}]]
+# The walker's region is the pocket alone. A second box north of the ring core, for the arbiter's pick
+# and the W0 registers, placed at +79.2 ps, but it split the walker, and after global routing the bank
+# select from that box to the W4 codeword registers in the pocket missed by 92.3 ps.
 
 # Request and translated-request pins stand level with the slice pins that they serve, so each lane
 # runs straight in from the west edge and straight out across the column on M6.

@@ -6,41 +6,44 @@ Rowlock-ATU is the address translation and protection unit of a scale-up switch'
 
 ## Targets and results
 
-Figures come from two runs of `make signoff` from clean checkouts on 2026-12-25 (UTC), recorded in `runs/route.rst` (section Sign-off from clean checkouts). Run A built c1fef00, the first pass's design, from 10:52 to 14:05 on 6 threads. Run B built the present flow on 4 threads from 12:05. Its slice was routed from 25913ce and finished from 5c478dc, with its figures recorded in `runs/signoff.csv`. Its top was built again from the floorplan at 0e29fd3, after a first placement missed by 338 ps. "Flow" marks the flow's own reports and "own" the project's checks.
+The slice's figures come from trial s2 (commit 905d4ae, 4 threads, sign-off at 19:47 to 20:03 UTC on 2026-12-25), which took the slice from its placement through the present clock tree, routing, the sizing ECO and the views. Its netlist carried a fault of the first scan reorder, since fixed, so its equiv, rtl and gatesim figures do not stand. The top's figures come from run B (0e29fd3, a `make signoff` from a clean checkout continued after two stops), the last top built to GDS. Both are recorded in `runs/route.rst` (sections Closure trials of the evening and Sign-off from clean checkouts). "Flow" marks the flow's own reports and "own" the project's checks.
 
 | target | limit | result |
 |---|---|---|
-| Setup at SS with the long-life derates, slice | no negative slack | missed, -10.1 ps on 22 endpoints (run B); the sizing ECO took the same route to +1.4 ps in a trial, not yet in the default flow |
-| Setup at SS, top's own paths | no negative slack | missed, -6.2 ps on 10 endpoints (run B); flat timing of the top with four slices gave -78.0 ps in run A; the sizing ECO took run B's route to +15.4 ps before its detailed route in a trial |
-| Hold at SS and FF, slice | no negative slack | met, +5.8 ps at FF (run B) |
-| Hold at SS and FF, top | no negative slack | met, +2.9 ps at FF (run B, flow) |
+| Setup at SS with the long-life derates, slice | no negative slack | met, +0.27 ps (trial s2, sign-off); run B missed by 10.1 ps before the ECO joined the flow |
+| Setup at SS, top's own paths | no negative slack | missed, -6.2 ps on 10 endpoints (run B); a top on the new floorplan missed by 92.3 ps at global routing on the walker's bank select (top trial HB, e798d76 changes the region) |
+| Flat setup of the top with four slices | no negative slack | missed, -60.8 ps (own, run B) and -78.0 ps (run A), on top-to-slice cfg paths |
+| Hold at SS and FF | no negative slack | met, slice +5.5 ps at FF (trial s2), top +2.9 ps at FF (run B, flow) |
 | Clock uncertainty | 30 ps setup, 10 ps hold | in both levels' SDCs |
-| Maximum transition, data | 80 ps | missed, 50 pins over at SS in the slice and 231 at the top (run B) |
-| Maximum transition, clock | 50 ps | missed, 18 of 4,600 register clock pins over at TT in the slice (run B, 143 in run A); at SS the own check reads 103.0 ps at the slices' registers (run B) |
+| Maximum transition, data | 80 ps | missed, 5 pins over at SS in the slice (trial s2, worst 103.2 ps on a tie buffer now placed at its pin) and 231 at the top (run B) |
+| Maximum transition, clock | 50 ps | slice met at TT (trial s2, clocks check); 3 tree pins over at SS, worst 56.4 ps (trial s2, flow); the own check read 103.0 ps at the slices' registers at SS (run B) |
 | Insertion delay, top pin through the slice | at most 595 ps | 387.9 ps at SS without derates and 430.6 ps with the late derate (own, run B) |
-| Clock skew over all core registers | at most 100 ps | missed, 110.9 ps at SS (own, run B, flat with the four slices; 150.5 ps in run A); the flow's report through the slices' views gives 139.5 ps; 68.2 ps inside the slice |
-| SLVT cells, each level | at most 28% | slice 11.7%, top 19.0% (run B, own) |
-| Slice outline | rectangle at 53% utilization | 149.47 by 79.92 um, 53.3% at placement, 56.2% routed (outside 53 plus or minus 3, run B) |
-| Top outline | 1.5:1, channels at most 12 um | 240.46 by 360.72 um (1.50:1), channels 10.8 um |
-| Static IR drop, slice | at most 0.8% | met, 0.42% VDD and 0.45% VSS (run B) |
-| Static IR drop, top | at most 2.2% | met, 1.44% VDD and 1.57% VSS on run B's routed top with the scan_out nets renamed (ir check, 16:27); run B's own ir check measured nothing, and run A, before the mesh was widened, missed at 14.3% and 12.4% |
-| Hit latency, edge to edge | at most 6 cycles | 6 cycles (bench, run workload, in both runs' sign-off) |
-| Hit throughput | 4 translations per cycle | 4 (bench, run workload) |
-| Clock trunk layers | none below M5 (slice) or M6 (top) | missed, 205.3 um in the slice and 407.7 um at the top (own, run B, with every net that feeds a buffer or clock gate counted as trunk) |
-| Hand-off views for slice and top | built by `make` | LEF, netlist, SPEF, SDC by mode, Liberty at SS, TT and FF, GDS for both levels in both runs |
-| Top with four routed slices at the long-life derates | SIGNOFF PASS | not passed. Run B's top sign-off (15:15) failed structure, gatesim, power and ir on the scan_out fault (see Status), equiv and rtl only on pending rows that those checks have outgrown, and record on the unmeasured power; routing, drc (the tool row), slack, clocks, electrical and levels are open. Run A's top failed drc and left equiv, rtl, routing, ir, slack, clocks, electrical and levels open |
-
-Die and core areas at RTL freeze: the slice's die is 149.47 by 79.92 um (11,946 um2) with a core of 11,455 um2, and the top's die is 240.46 by 360.72 um (86,739 um2) with a core of 85,446 um2.
+| Clock skew over all core registers | at most 100 ps | missed, 110.9 ps at SS (own, run B, flat with the four slices); 51.6 ps inside the slice (trial s2, sign-off) |
+| Port skew at the top | at most 47 ps | missed, 68.4 ps on `u_neighbor_bus.stage1_valid_q` (run B) |
+| SLVT cells, each level | at most 28% | slice 12.3% (trial s2), top 19.0% (run B) |
+| Slice outline | rectangle at 53% utilization | 149.47 by 79.92 um (11,946 um2), 55.3% routed (own, trial s2, inside 53 plus or minus 3) |
+| Top outline | 1.5:1, channels at most 12 um | 234.74 by 352.08 um (82,646 um2), channels 6.48 um, slices on an 8.64 um grid (floorplan of ad29a79, placed in the trials); run B's top was 240.46 by 360.72 um |
+| Static IR drop, slice | at most 0.8% | met, 0.45% (trial s2) |
+| Static IR drop, top | at most 2.2% | met, 1.44% VDD and 1.57% VSS on run B's routed top with the scan_out nets renamed |
+| Hit latency, edge to edge | at most 6 cycles | 6 cycles (bench, workload run, trial s2 and run B) |
+| Hit throughput | 4 translations per cycle | 4 (bench, workload run) |
+| Clock trunk layers | none below M5 (slice) or M6 (top) | missed, 165.9 um in the slice (trial s2) and 407.7 um at the top (run B) (own) |
+| Hand-off views for slice and top | built by `make` | `make handoff` collects GDS, LEF, netlist, SPEF, SDC by mode, nominal Liberty at SS, TT and FF, the grade and the clock layer report with a manifest; tried on run B's build only |
+| Both levels at the long-life derates | SIGNOFF PASS | not passed on either level |
 
 ## Status
 
-Nothing is signed off. Both levels have been built from clean checkouts to GDS and views and signed off in full, and every miss stands in `signoff/pending` with its figure. Run B's top netlist has a fault of the scan stitch: u_slice3's `scan_out` pins kept nets named like the top's `scan_out` ports, so each port had two drivers, and the top's gate-level simulation and scan shift failed. The stitch renames such nets since fd4ed62. The same rename on run B's routed database passed structure, gatesim (24 of 24) and the scan shift (9 of 9), but the top has not yet been rebuilt with it. The RTL is frozen at commit 3380018, and later RTL changes need a reason from a report, a review or a failing test.
+Nothing is signed off, and release 1.0 has not been declared. The RTL is frozen at commit 3380018, and later RTL changes need a reason from a report, a review or a failing test.
 
-The bench has twelve runs and passes at both levels. Signoff's coverage check measures 99.5% of lines and 99.6% of branches in the slice and 99.6% and 99.7% at the top, and the mutant draws catch 30 of 30 (slice) and 27 of 30 (top) in run A. `doc/verification.rst` gives the runs and what they show, and `doc/design_review.rst` the review findings with the test or run that covers each.
+This round moved the flow as follows, each change with its record in `runs/route.rst`. The clock tree script is split by job and builds the tree at SS, and the scan chains are reordered by clock leaf after the tree, which took the slice's hold buffers from 1,919 to 765 and its utilization into its band. The post-route sizing ECO is a default stage of both levels. The top's floorplan puts the slices on an 8.64 um grid, so that every slice pin lies on the top's tracks. The views are nominal, because `write_timing_model` leaves the derates out, and the top's SDC grades the slices once.
+
+Trial s2's slice met setup, clock slew and its utilization band, and missed data slew on 5 pins. The top has not been routed on the new floorplan: with the walker split over two boxes, its global route missed by 92.3 ps, and the region is one box again in e798d76. A `make signoff` from a clean checkout of e4dea6f (run C) was started at 20:16 UTC, and its results are not in these records.
+
+Every miss stands in `signoff/pending` with its figure and run. The bench has twelve runs and passes at both levels. Signoff's coverage check measures 99.5% of lines and 99.6% of branches in the slice and 99.6% and 99.7% at the top, and the mutant draws catch 30 of 30 (slice) and 27 of 30 (top) in run A. `doc/verification.rst` gives the runs and what they show, and `doc/design_review.rst` the review findings with the test or run that covers each.
 
 Own checks stand in where signoff measures nothing: the scan shift through every chain of the routed netlists, a four-state simulation after reset, flat timing of the top with four slices, clock insertion, skew and slew, the floorplan targets and the clock layers (`scripts/own/`, `make own-checks`, each seen to fail on its bad case in `make own-checks-selftest`).
 
-One pending row is the tool's. The top's drc takes as LEF pins only the black boxes placed at the top, not the SRAMs inside the slices' GDS, so it flags the M4 enclosures of the slices' SRAM supply-pin vias (M4.W.3), which are as tall as the pin stripes they land on. The slice's own drc, with those pins in place, stands in for them and finds no M4.W.3 marker.
+One pending row is the tool's. The top's drc takes as LEF pins only the black boxes placed at the top, not the SRAMs inside the slices' GDS, so it flags the M4 enclosures of the slices' SRAM supply-pin vias (M4.W.3), which are as tall as the pin stripes they land on. In run B all 2,289 markers lie on such vias (`scripts/own/drc_markers_on_sram_pins.py`), and the top's configuration names the slices' SRAMs as macros. The slice's own drc, with those pins in place, stands in for them and finds no M4.W.3 marker.
 
 ## Tools
 
@@ -56,4 +59,5 @@ One pending row is the tool's. The top's drc takes as LEF pins only the black bo
 - `make` builds both levels and the hand-off views under `build/`.
 - `make ci` runs the checks that run on every change, and is the test command that `.ci/run` calls.
 - `make signoff` rebuilds every level from a clean checkout to GDS and runs `signoff` and the project's own checks. It takes hours.
+- `make handoff` collects each level's views into `build/handoff/LEVEL/` with a manifest (`make signoff` runs it too).
 - `make model` runs the Murphi models.

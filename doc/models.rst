@@ -223,7 +223,8 @@ to 15.
      - 53 MB
 
 All four runs end with "No error found". The times include the liveness pass, which takes most of each
-pipeline run. Generating and compiling the four verifiers took a further 80 s, so the whole target took
+pipeline run. ``make model`` was run again at 20:37 UTC on 2026-12-25 (commit 2d4351e, rumur 2025.02.02
+from Debian's package) and gave the same states and rules fired in each run, in 25, 3, 83 and 37 s. Generating and compiling the four verifiers took a further 80 s, so the whole target took
 5 minutes 35 seconds.
 
 To see that a run is not passing for want of cases, we checked once, with a throwaway invariant for

@@ -592,10 +592,20 @@ placement with run B's slice views, whose outline and pins equal trial s2's.
      - -101.7 ps before repair and -92.3 ps after, so the stage stopped at its -20 ps floor
 
 The -92.3 ps path runs from ``u_walker.w3_bank_q`` to ``u_walker.w4_codeword_q[56]``, with 121.6 ps on
-one wire, between the walker region's two boxes. The walker's region has to be one piece again, or its
-bank select has to be placed with the codeword registers. The tree gave 133.9 ps of skew with the
-slices' registers at SS (run B 139.5 ps). The clean run C uses the HB setting and will meet the same
-placement and the same path.
+one wire, between the walker region's two boxes. The tree gave 133.9 ps of skew with the slices' registers
+at SS (run B 139.5 ps). The clean run C uses the HB setting and this placement, so its top will meet the
+same path.
+
+The walker's region is the pocket between the leaf SRAMs alone again (e798d76). Trial top5 placed it at
++16.2 ps (+2.2 ps after a trial global route), and its global route came out met::
+
+   atu_top 4_cts: setup +12.1 ps at SS, hold +7.5 ps at FF, 1,388 hold buffers, 126 slew misses
+   Global route: setup WNS -15.8 ps, hold WNS 7.0 ps before repair.
+   atu_top 5_1_grt: setup +12.3 ps at SS, hold +8.0 ps at FF, 35 slew misses, 0 overflow,
+     core_clk skew with the blocks' registers 105.9 ps at SS and 130.5 ps at FF
+
+Run B's global route had -9.1 ps. After the repairs at global routing, 17 clock tree pins read over
+50 ps at SS (worst 88.9 ps), where the tree stage had none.
 
 The top's ECO was tried again on run B's routed top. After DRT-1231 the retry found the pin, took
 its nets' wires off and started a second detailed route, which was stopped by hand 14 minutes later to

@@ -111,7 +111,10 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # setup by sizing and threshold swap
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+# The margin covers the reroute of the changed nets: in run C the slice's sizing reached 0.0 ps and the
+# routed result read -0.6 ps.
+set eco_setup_margin [expr {max($setup_margin, 5)}]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal -max_utilization $max_utilization
 utl::info FLW 154 "After sizing: [timing_summary]."
 

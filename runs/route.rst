@@ -554,6 +554,29 @@ as a list now (1e745ac). An earlier slice trial lost its routed database: a flow
 checkout was edited while the route ran, openroad read the shifted text at the end of the script and
 stopped on a closed channel, and make deleted the target. Runs now have checkouts of their own.
 
+Run C, slice
+~~~~~~~~~~~~
+
+Run C is ``make signoff NUM_THREADS=5`` on a clean clone of e4dea6f, started at 20:16 UTC with an empty
+build folder. Its slice went from synthesis to views in 60 minutes, and the top was placed beside it.
+The slice's route came out at -9.9 ps, and the ECO sized 14 drivers for slew and took setup to 0.0 ps
+before its reroute. The slice's sign-off (from 21:16 UTC) passed placement, size, structure, grid,
+design, lvs, equiv, crossings, parasitics, corners, exceptions, constrained, rtl, sdc, macros, power,
+bench, coverage, routing, ir, gatesim (24 of 24) and drc. The fault of the first reorder is gone. It
+left these open or failed::
+
+   OPEN  electrical   slew/func/SS: 10 pins over; worst place8492/A 0.1078 ns (at most 0.08),
+                      _41282_/Y 0.09745 ns
+   OPEN  slack        setup/func/SS: -0.000568 ns, u_pages.filled_q[3]$_SDFFE_PN0P_/QN to
+                      u_queue.tail_q[6]$_SDFFE_PN0P_/D; 1 of 9764 endpoints miss
+   FAIL  clocks       pending/slew/*: nothing fails under the pending row atu_slice:clocks:slew/*:
+                      remove the row
+
+The clocks failure is the pending row that run C's checkout still carried. The row is gone at 2d4351e.
+The ECO now sizes setup to a margin of 5 ps, so that its reroute keeps the slack (5a1edd2). The flow's
+report gives 761 hold buffers, 55.3% utilization, 60.8 ps of skew inside the slice and 3 tree pins over
+50 ps at SS (56.4 ps).
+
 Timing views
 ~~~~~~~~~~~~
 

@@ -6,22 +6,22 @@ Rowlock-ATU is the address translation and protection unit of a scale-up switch'
 
 ## Targets and results
 
-The slice's figures come from trial s2 (commit 905d4ae, 4 threads, sign-off at 19:47 to 20:03 UTC on 2026-12-25), which took the slice from its placement through the present clock tree, routing, the sizing ECO and the views. Its netlist carried a fault of the first scan reorder, since fixed, so its equiv, rtl and gatesim figures do not stand. The top's figures come from run B (0e29fd3, a `make signoff` from a clean checkout continued after two stops), the last top built to GDS. Both are recorded in `runs/route.rst` (sections Closure trials of the evening and Sign-off from clean checkouts). "Flow" marks the flow's own reports and "own" the project's checks.
+The slice's figures come from run C, a `make signoff` from a clean clone of e4dea6f on 5 threads (started 20:16 UTC on 2026-12-25, slice sign-off from 21:16), or from trial s2 (905d4ae) where run C has none. The top's figures come from run B (0e29fd3, a `make signoff` from a clean checkout continued after two stops), the last top built to GDS and signed off, and from trial top5, a top on the present floorplan routed from e798d76's placement with trial s2's slice views. All are recorded in `runs/route.rst` (sections Closure trials of the evening and Sign-off from clean checkouts). "Flow" marks the flow's own reports and "own" the project's checks.
 
 | target | limit | result |
 |---|---|---|
-| Setup at SS with the long-life derates, slice | no negative slack | met, +0.27 ps (trial s2, sign-off); run B missed by 10.1 ps before the ECO joined the flow |
-| Setup at SS, top's own paths | no negative slack | missed, -6.2 ps on 10 endpoints (run B); a top on the new floorplan missed by 92.3 ps at global routing on the walker's bank select (top trial HB, e798d76 changes the region) |
+| Setup at SS with the long-life derates, slice | no negative slack | missed, -0.6 ps on 1 endpoint (run C); trial s2 met at +0.27 ps; the ECO now keeps a 5 ps margin for its reroute |
+| Setup at SS, top's own paths | no negative slack | missed, -6.2 ps on 10 endpoints (run B); trial top5 routed at -3.9 ps on 1 endpoint before its ECO, with 0 routing violations |
 | Flat setup of the top with four slices | no negative slack | missed, -60.8 ps (own, run B) and -78.0 ps (run A), on top-to-slice cfg paths |
-| Hold at SS and FF | no negative slack | met, slice +5.5 ps at FF (trial s2), top +2.9 ps at FF (run B, flow) |
+| Hold at SS and FF | no negative slack | slice met, +5.2 ps at FF (run C, flow); top met at +2.9 ps at FF (run B, flow), trial top5 -0.7 ps on 1 endpoint at FF |
 | Clock uncertainty | 30 ps setup, 10 ps hold | in both levels' SDCs |
-| Maximum transition, data | 80 ps | missed, 5 pins over at SS in the slice (trial s2, worst 103.2 ps on a tie buffer now placed at its pin) and 231 at the top (run B) |
-| Maximum transition, clock | 50 ps | slice met at TT (trial s2, clocks check); 3 tree pins over at SS, worst 56.4 ps (trial s2, flow); the own check read 103.0 ps at the slices' registers at SS (run B) |
+| Maximum transition, data | 80 ps | missed, 10 pins over at SS in the slice (run C, worst 107.8 ps) and 231 at the top (run B); trial top5 had 85 before its ECO |
+| Maximum transition, clock | 50 ps | slice met at TT (run C, clocks check items); 3 tree pins over at SS, worst 56.4 ps (run C, flow); trial top5 had 19 tree pins over at SS, worst 84.3 ps; the own check read 103.0 ps at the slices' registers at SS (run B) |
 | Insertion delay, top pin through the slice | at most 595 ps | 387.9 ps at SS without derates and 430.6 ps with the late derate (own, run B) |
-| Clock skew over all core registers | at most 100 ps | missed, 110.9 ps at SS (own, run B, flat with the four slices); 51.6 ps inside the slice (trial s2, sign-off) |
+| Clock skew over all core registers | at most 100 ps | missed, 110.9 ps at SS (own, run B, flat with the four slices); trial top5 gave 101.4 ps at SS and 136.6 ps at FF with the slices' registers (flow); 60.8 ps inside the slice (run C, flow) |
 | Port skew at the top | at most 47 ps | missed, 68.4 ps on `u_neighbor_bus.stage1_valid_q` (run B) |
 | SLVT cells, each level | at most 28% | slice 12.3% (trial s2), top 19.0% (run B) |
-| Slice outline | rectangle at 53% utilization | 149.47 by 79.92 um (11,946 um2), 55.3% routed (own, trial s2, inside 53 plus or minus 3) |
+| Slice outline | rectangle at 53% utilization | 149.47 by 79.92 um (11,946 um2), 55.3% routed (run C flow report and trial s2 own check, inside 53 plus or minus 3) |
 | Top outline | 1.5:1, channels at most 12 um | 234.74 by 352.08 um (82,646 um2), channels 6.48 um, slices on an 8.64 um grid (floorplan of ad29a79, placed in the trials); run B's top was 240.46 by 360.72 um |
 | Static IR drop, slice | at most 0.8% | met, 0.45% (trial s2) |
 | Static IR drop, top | at most 2.2% | met, 1.44% VDD and 1.57% VSS on run B's routed top with the scan_out nets renamed |
@@ -29,7 +29,7 @@ The slice's figures come from trial s2 (commit 905d4ae, 4 threads, sign-off at 1
 | Hit throughput | 4 translations per cycle | 4 (bench, workload run) |
 | Clock trunk layers | none below M5 (slice) or M6 (top) | missed, 165.9 um in the slice (trial s2) and 407.7 um at the top (run B) (own) |
 | Hand-off views for slice and top | built by `make` | `make handoff` collects GDS, LEF, netlist, SPEF, SDC by mode, nominal Liberty at SS, TT and FF, the grade and the clock layer report with a manifest; tried on run B's build only |
-| Both levels at the long-life derates | SIGNOFF PASS | not passed on either level |
+| Both levels at the long-life derates | SIGNOFF PASS | not passed; run C's slice left electrical and slack open (10 slews, -0.6 ps) and failed clocks on an outgrown pending row |
 
 ## Status
 
@@ -37,7 +37,7 @@ Nothing is signed off, and release 1.0 has not been declared. The RTL is frozen 
 
 This round moved the flow as follows, each change with its record in `runs/route.rst`. The clock tree script is split by job and builds the tree at SS, and the scan chains are reordered by clock leaf after the tree, which took the slice's hold buffers from 1,919 to 765 and its utilization into its band. The post-route sizing ECO is a default stage of both levels. The top's floorplan puts the slices on an 8.64 um grid, so that every slice pin lies on the top's tracks. The views are nominal, because `write_timing_model` leaves the derates out, and the top's SDC grades the slices once.
 
-Trial s2's slice met setup, clock slew and its utilization band, and missed data slew on 5 pins. The top has not been routed on the new floorplan: with the walker split over two boxes, its global route missed by 92.3 ps, and the region is one box again in e798d76. A `make signoff` from a clean checkout of e4dea6f (run C) was started at 20:16 UTC, and its results are not in these records.
+By 21:31 UTC run C's slice had passed every reported check but electrical (10 slews), slack (-0.6 ps on one endpoint) and clocks, which failed only on a pending row that the slice had outgrown; mutants and the checks after it had not reported. The top on the new floorplan (trial top5, walker in one region since e798d76) routed with no violation at -3.9 ps before its ECO. Run C's top was built on the walker split over two boxes, which missed by 92.3 ps at global routing in a trial, and it had not finished when these records were written.
 
 Every miss stands in `signoff/pending` with its figure and run. The bench has twelve runs and passes at both levels. Signoff's coverage check measures 99.5% of lines and 99.6% of branches in the slice and 99.6% and 99.7% at the top, and the mutant draws catch 30 of 30 (slice) and 27 of 30 (top) in run A. `doc/verification.rst` gives the runs and what they show, and `doc/design_review.rst` the review findings with the test or run that covers each.
 

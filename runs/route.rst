@@ -630,6 +630,14 @@ The walker's region is the pocket between the leaf SRAMs alone again (e798d76). 
 Run B's global route had -9.1 ps. After the repairs at global routing, 17 clock tree pins read over
 50 ps at SS (worst 88.9 ps), where the tree stage had none.
 
+Trial top5's detailed route (21:29 UTC) ended with no violation, so the two M6 shorts of run B at the
+slices' ``core_clk`` pins are gone with the 8.64 um grid::
+
+   atu_top 5_route: setup -3.9 ps at SS (1 endpoint), hold -0.7 ps at FF (1 endpoint),
+     85 slew misses, 19 clock tree pins over 50 ps at SS (worst 84.3 ps),
+     core_clk skew with the blocks' registers 101.4 ps at SS and 136.6 ps at FF,
+     1,399 hold buffers, 70.9% utilization, routing violations 0
+
 The top's ECO was tried again on run B's routed top. After DRT-1231 the retry found the pin, took
 its nets' wires off and started a second detailed route, which was stopped by hand 14 minutes later to
 fix the tee fault above. The retry's route has not been seen to finish.

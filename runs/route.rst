@@ -572,10 +572,20 @@ left these open or failed::
    FAIL  clocks       pending/slew/*: nothing fails under the pending row atu_slice:clocks:slew/*:
                       remove the row
 
-The clocks failure is the pending row that run C's checkout still carried. The row is gone at 2d4351e.
+The sign-off ended ``SIGNOFF FAIL atu_slice (not signed off): 24 passed; failed: clocks, record; open:
+slack, electrical``. The clocks failure is the pending row that run C's checkout still carried, and
+the row is gone at 2d4351e. record failed on the cell area, 4,542.9 um2 against 4,646.5 recorded from
+run B, because the reorder removed over a thousand hold buffers.
 The ECO now sizes setup to a margin of 5 ps, so that its reroute keeps the slack (5a1edd2). The flow's
 report gives 761 hold buffers, 55.3% utilization, 60.8 ps of skew inside the slice and 3 tree pins over
 50 ps at SS (56.4 ps).
+
+Run C's top was placed on the walker split over two boxes, as e4dea6f has it, and its global route
+stopped at the floor as in the trial above::
+
+   [ERROR FLW-0141] Global route misses by too much for detailed routing (setup -44.4 ps, hold 7.9 ps).
+
+So run C has no routed top, and its top sign-off ran on missing files.
 
 Timing views
 ~~~~~~~~~~~~

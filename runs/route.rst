@@ -578,7 +578,9 @@ the row is gone at 2d4351e. record failed on the cell area, 4,542.9 um2 against 
 run B, because the reorder removed over a thousand hold buffers.
 The ECO now sizes setup to a margin of 5 ps, so that its reroute keeps the slack (5a1edd2). The flow's
 report gives 761 hold buffers, 55.3% utilization, 60.8 ps of skew inside the slice and 3 tree pins over
-50 ps at SS (56.4 ps).
+50 ps at SS (56.4 ps). Run C's own checks of the slice passed the scan shift through all 8 reordered
+chains, the four-state simulation (no control output unknown after reset) and the floorplan targets
+(55.3%, 12.3% SLVT), and missed the clock layers with 181.4 um of trunk wire below M5.
 
 Run C's top was placed on the walker split over two boxes, as e4dea6f has it, and its global route
 stopped at the floor as in the trial above::

@@ -650,6 +650,23 @@ slices' ``core_clk`` pins are gone with the 8.64 um grid::
      core_clk skew with the blocks' registers 101.4 ps at SS and 136.6 ps at FF,
      1,399 hold buffers, 70.9% utilization, routing violations 0
 
+A final database was written from this route, without the ECO, in a folder of its own with run C's
+slice views (whose LEF equals trial s2's), and ``signoff run --only`` read it at 21:55 UTC. It passed
+placement, grid, parasitics, corners, macros, exceptions, constrained and sdc. structure, routing,
+power and the port skew items passed too, and failed only on pending rows that they had outgrown: the
+scan_out fault of run B, the M6 shorts and the port skew of ``stage1_valid_q`` are gone. What was left::
+
+   FAIL  slack    setup/func/SS: -0.00389 ns, u_ring_core.address_q[2]$_DFF_P_/QN to
+                  u_walker.gen_leaf_bank[0].u_leaf.u_ram/wd_in[200]; 1 of 5929 endpoints miss
+                  hold/func/FF: -0.000656 ns, u_walker.u_arbiter.gen_buffer[2].vpn_q[24]$_DFF_P_/QN to
+                  u_walker.w0_vpn_q[20]$_DFF_P_/SI; 1 of 5874 endpoints miss
+   FAIL  clocks   slew/func/TT: 70.879 ps (at most 50), u_walker.directory_valid_q[55]$_SDFFE_PN0P_/CLK;
+                  15 of 2259 pins over
+   OPEN  electrical  slew/func/SS: 70 pins over; worst wire26957/A 0.1585 ns
+
+The ECO of the same route sized 55 drivers for slew and took setup to +15.2 ps before its reroute,
+which was still running when these records were written.
+
 The top's ECO was tried again on run B's routed top. After DRT-1231 the retry found the pin, took
 its nets' wires off and started a second detailed route, which was stopped by hand 14 minutes later to
 fix the tee fault above. The retry's route has not been seen to finish.

@@ -664,8 +664,13 @@ scan_out fault of run B, the M6 shorts and the port skew of ``stage1_valid_q`` a
                   15 of 2259 pins over
    OPEN  electrical  slew/func/SS: 70 pins over; worst wire26957/A 0.1585 ns
 
+A second ``--only power,ir`` on the same database passed both: 46.0 mW, and 1.56% (10.9 mV) of IR drop
+against 2.2% on the smaller die. The project's own checks on it passed the scan shift through all 9 of
+the top's chains (slices first, then the reordered top flops) and all 8 of the slice's, and the
+four-state simulation.
+
 The ECO of the same route sized 55 drivers for slew and took setup to +15.2 ps before its reroute,
-which was still running when these records were written.
+whose detailed route reached no violation at 22:07 UTC.
 
 The top's ECO was tried again on run B's routed top. After DRT-1231 the retry found the pin, took
 its nets' wires off and started a second detailed route, which was stopped by hand 14 minutes later to

@@ -24,7 +24,7 @@ The slice's figures come from run C, a `make signoff` from a clean clone of e4de
 | Slice outline | rectangle at 53% utilization | 149.47 by 79.92 um (11,946 um2), 55.3% routed (run C flow report and trial s2 own check, inside 53 plus or minus 3) |
 | Top outline | 1.5:1, channels at most 12 um | 234.74 by 352.08 um (82,646 um2), channels 6.48 um, slices on an 8.64 um grid (floorplan of ad29a79, placed in the trials); run B's top was 240.46 by 360.72 um |
 | Static IR drop, slice | at most 0.8% | met, 0.45% (trial s2) |
-| Static IR drop, top | at most 2.2% | met, 1.44% VDD and 1.57% VSS on run B's routed top with the scan_out nets renamed |
+| Static IR drop, top | at most 2.2% | met, 1.56% on the smaller die (trial top5, sign-off --only); run B 1.44% VDD and 1.57% VSS with the scan_out nets renamed |
 | Hit latency, edge to edge | at most 6 cycles | 6 cycles (bench, workload run, trial s2 and run B) |
 | Hit throughput | 4 translations per cycle | 4 (bench, workload run) |
 | Clock trunk layers | none below M5 (slice) or M6 (top) | missed, 181.4 um in the slice (run C) and 407.7 um at the top (run B) (own) |

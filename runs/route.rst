@@ -670,7 +670,47 @@ the top's chains (slices first, then the reordered top flops) and all 8 of the s
 four-state simulation.
 
 The ECO of the same route sized 55 drivers for slew and took setup to +15.2 ps before its reroute,
-whose detailed route reached no violation at 22:07 UTC.
+and its detailed route ended with no violation. Its final database (22:04 UTC, with run C's slice views)
+read +11.7 ps at SS and -1.2 ps at FF in the flow's report, and ``signoff run --only`` at 22:14 UTC
+gave::
+
+   PASS  structure    6 of 6 items passed
+   FAIL  slack        pending/setup/func/SS: nothing fails under the pending row: remove the row
+                      hold/func/FF: -0.001198 ns, u_walker.u_arbiter.gen_buffer[2].vpn_q[24]$_DFF_P_/QN to
+                      u_walker.w0_vpn_q[20]$_DFF_P_/SI; 1 of 5874 endpoints miss
+   OPEN  electrical   slew/func/SS: 35 pins over; worst wire22587/A 0.1083 ns
+
+So setup is met at the top, and the hold miss is one scan link, which the ECO does not repair.
+
+The project's own checks on the route before the ECO, with run C's slice, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run B
+     - trial top5
+   * - flat setup, func at SS (ps)
+     - -60.8
+     - -64.1
+   * - flat hold, func at FF (ps)
+     - not read
+     - -6.9
+   * - skew over all core registers at SS (ps)
+     - 110.9
+     - 60.4 (limit 100)
+   * - clock slew at SS (ps)
+     - 103.0
+     - 84.3 (limit 50)
+   * - insertion at SS, without and with the late derate (ps)
+     - 387.9, 430.6
+     - 365.6, 405.8 (limit 595)
+   * - top floorplan (outline ratio, widest channel)
+     - 1.50, 10.8 um
+     - 1.4999, 6.48 um (pass)
+
+The flat setup miss is still on the top-to-slice cfg paths, and the top's tree has not yet been built
+against the slices' internal insertion, which is the next step for it.
 
 The top's ECO was tried again on run B's routed top. After DRT-1231 the retry found the pin, took
 its nets' wires off and started a second detailed route, which was stopped by hand 14 minutes later to

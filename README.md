@@ -11,14 +11,14 @@ The slice's figures come from run C, a `make signoff` from a clean clone of e4de
 | target | limit | result |
 |---|---|---|
 | Setup at SS with the long-life derates, slice | no negative slack | missed, -0.6 ps on 1 endpoint (run C); trial s2 met at +0.27 ps; the ECO now keeps a 5 ps margin for its reroute |
-| Setup at SS, top's own paths | no negative slack | missed, -3.9 ps on 1 endpoint (trial top5, routed, before its ECO, sign-off --only); run B -6.2 ps on 10 endpoints |
-| Flat setup of the top with four slices | no negative slack | missed, -60.8 ps (own, run B) and -78.0 ps (run A), on top-to-slice cfg paths |
-| Hold at SS and FF | no negative slack | slice met, +5.2 ps at FF (run C, sign-off); top missed by 0.66 ps on one scan link at FF (trial top5, sign-off --only), run B met at +2.9 ps (flow) |
+| Setup at SS, top's own paths | no negative slack | met after the ECO (trial top5, +11.7 ps in the flow, sign-off --only passed setup); run B missed at -6.2 ps |
+| Flat setup of the top with four slices | no negative slack | missed, -64.1 ps at SS on top-to-slice cfg paths, and hold -6.9 ps at FF on a scan link from u_slice3 (own, trial top5); run B -60.8 ps |
+| Hold at SS and FF | no negative slack | slice met, +5.2 ps at FF (run C, sign-off); top missed by 1.2 ps on one scan link at FF (trial top5 after its ECO, sign-off --only) |
 | Clock uncertainty | 30 ps setup, 10 ps hold | in both levels' SDCs |
-| Maximum transition, data | 80 ps | missed, 10 pins over at SS in the slice (run C, worst 107.8 ps) and 70 at the top (trial top5 before its ECO; run B had 231) |
+| Maximum transition, data | 80 ps | missed, 10 pins over at SS in the slice (run C, worst 107.8 ps) and 35 at the top (trial top5 after its ECO, worst 108.3 ps; run B had 231) |
 | Maximum transition, clock | 50 ps | slice met at TT (run C, clocks check); top missed, 15 register clock pins over at TT, worst 70.9 ps (trial top5); 3 tree pins over at SS in the slice, worst 56.4 ps (run C, flow) |
-| Insertion delay, top pin through the slice | at most 595 ps | 387.9 ps at SS without derates and 430.6 ps with the late derate (own, run B) |
-| Clock skew over all core registers | at most 100 ps | missed, 110.9 ps at SS (own, run B, flat with the four slices); trial top5 gave 101.4 ps at SS and 136.6 ps at FF with the slices' registers (flow); 60.8 ps inside the slice (run C, flow) |
+| Insertion delay, top pin through the slice | at most 595 ps | 365.6 ps at SS without derates and 405.8 ps with the late derate (own, trial top5) |
+| Clock skew over all core registers | at most 100 ps | met, 60.4 ps at SS (own, trial top5 with run C's slice, flat); run B missed at 110.9 ps; 60.8 ps inside the slice (run C, flow) |
 | Port skew at the top | at most 47 ps | met in trial top5 (sign-off --only); run B missed at 68.4 ps on `u_neighbor_bus.stage1_valid_q` |
 | SLVT cells, each level | at most 28% | slice 12.3% (trial s2), top 19.0% (run B) |
 | Slice outline | rectangle at 53% utilization | 149.47 by 79.92 um (11,946 um2), 55.3% routed (run C flow report and trial s2 own check, inside 53 plus or minus 3) |
@@ -37,7 +37,7 @@ Nothing is signed off, and release 1.0 has not been declared. The RTL is frozen 
 
 This round moved the flow as follows, each change with its record in `runs/route.rst`. The clock tree script is split by job and builds the tree at SS, and the scan chains are reordered by clock leaf after the tree, which took the slice's hold buffers from 1,919 to 765 and its utilization into its band. The post-route sizing ECO is a default stage of both levels. The top's floorplan puts the slices on an 8.64 um grid, so that every slice pin lies on the top's tracks. The views are nominal, because `write_timing_model` leaves the derates out, and the top's SDC grades the slices once.
 
-Judged against the present pending list, run C's slice passed 25 checks, among them equiv, rtl, gatesim, lvs, drc and ir, and ended OPEN on slack (-0.6 ps on one endpoint) and electrical (10 slews) (`runs/signoff.csv`). The top on the new floorplan (trial top5, walker in one region since e798d76) routed with no violation, and a partial sign-off of it passed routing, structure, power and port skew and missed on setup (-3.9 ps), hold (-0.66 ps), clock slew and data slew. Run C's own top was built on the walker split over two boxes and stopped at the global-route floor, so no top has yet been signed off in full on the present flow.
+Judged against the present pending list, run C's slice passed 25 checks, among them equiv, rtl, gatesim, lvs, drc and ir, and ended OPEN on slack (-0.6 ps on one endpoint) and electrical (10 slews) (`runs/signoff.csv`). The top on the new floorplan (trial top5, walker in one region since e798d76) routed with no violation, and partial sign-offs of it passed routing, structure, power, IR and port skew, and after its ECO setup as well, leaving hold (-1.2 ps on one scan link), clock slew and data slew. Run C's own top was built on the walker split over two boxes and stopped at the global-route floor, so no top has yet been signed off in full on the present flow.
 
 Every miss stands in `signoff/pending` with its figure and run. The bench has twelve runs and passes at both levels. Signoff's coverage check measures 99.5% of lines and 99.6% of branches in the slice and 99.6% and 99.7% at the top, and the mutant draws catch 30 of 30 (slice) and 27 of 30 (top) in run A. `doc/verification.rst` gives the runs and what they show, and `doc/design_review.rst` the review findings with the test or run that covers each.
 

@@ -680,7 +680,9 @@ gave::
                       u_walker.w0_vpn_q[20]$_DFF_P_/SI; 1 of 5874 endpoints miss
    OPEN  electrical   slew/func/SS: 35 pins over; worst wire22587/A 0.1083 ns
 
-So setup is met at the top, and the hold miss is one scan link, which the ECO does not repair.
+routing passed again after the ECO's reroute, and clocks stayed open on 15 register clock pins over
+50 ps at TT (71.1 ps). So setup is met at the top, and the hold miss is one scan link, which the ECO does
+not repair.
 
 The project's own checks on the route before the ECO, with run C's slice, gave:
 

@@ -268,3 +268,63 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - 2
      - 3,432
      - :doc:`route`
+   * - 20:03 trial s2 (905d4ae), sign-off; equiv, rtl and gatesim failed on the first reorder's fault
+     - slice
+     - GDS
+     - +0.3 (sign-off +0.27)
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 4,543
+     - :doc:`route`
+   * - 20:50 trial top5 (e798d76's placement), global route
+     - top
+     - global route
+     - +12.3
+     - 0.0
+     - +8.0
+     - 0
+     - \-
+     - 3,465
+     - :doc:`route`
+   * - 21:16 run C (clean clone of e4dea6f), views; sign-off OPEN on slack and slew
+     - slice
+     - GDS
+     - -0.6 (sign-off -0.57)
+     - -0.6
+     - +5.2
+     - 0
+     - 0
+     - 4,543
+     - :doc:`route`
+   * - 21:29 trial top5, detailed route
+     - top
+     - detailed route
+     - -3.9
+     - -3.9
+     - -0.7
+     - 0
+     - 0
+     - 3,465
+     - :doc:`route`
+   * - 21:42 run C, top global route, stopped at the floor (walker split over two boxes)
+     - top
+     - global route
+     - -44.4
+     - \-
+     - +7.9
+     - \-
+     - \-
+     - \-
+     - :doc:`route`
+   * - 22:04 trial top5 after its ECO, final database
+     - top
+     - GDS
+     - +11.7
+     - 0.0
+     - -1.2
+     - 0
+     - 0
+     - \-
+     - :doc:`route`

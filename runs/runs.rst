@@ -278,7 +278,7 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - 0
      - 4,543
      - :doc:`route`
-   * - 20:50 trial top5 (e798d76's placement), global route
+   * - 20:47 trial top5 (e798d76's placement), global route
      - top
      - global route
      - +12.3
@@ -288,7 +288,7 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - \-
      - 3,465
      - :doc:`route`
-   * - 21:16 run C (clean clone of e4dea6f), views; sign-off OPEN on slack and slew
+   * - 21:14 run C (clean clone of e4dea6f), final database; sign-off OPEN on slack and slew
      - slice
      - GDS
      - -0.6 (sign-off -0.57)
@@ -318,7 +318,7 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - \-
      - \-
      - :doc:`route`
-   * - 22:04 trial top5 after its ECO, final database
+   * - 22:05 trial top5 after its ECO, final database
      - top
      - GDS
      - +11.7

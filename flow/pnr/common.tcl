@@ -35,6 +35,17 @@ foreach lib [concat $grade_libs([dict get {ss slow tt typical ff fast} $corner])
 
 # The SDC holds scan_en at 0 unless told otherwise. The flow leaves it free, so that shift paths get
 # hold repair too.
+# Frees the HB delay cells for hold repair. The dont_use pattern *xp* bars them, and they take far
+# fewer cells for a hold fix than buffers do. A level may bar them (hold_delay_cells in its settings).
+proc allow_hold_delay_cells {} {
+  if {![info exists ::hold_delay_cells]} {
+    set ::hold_delay_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}
+  }
+  if {[llength $::hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+  }
+}
+
 proc read_timing {} {
   set ::scan_en_free 1
   read_sdc $::env(SDC_FILE)

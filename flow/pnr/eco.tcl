@@ -1,4 +1,5 @@
-# Routed ECO: cell sizing on the extracted parasitics, then incremental global and detailed routing
+# Routed ECO: cell sizing and hold delay cells on the extracted parasitics, then incremental global and
+# detailed routing
 
 set session_corners {slow fast}
 source [file join [file dirname [info script]] corners.tcl]
@@ -118,6 +119,17 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffe
   -skip_pin_swap -skip_buffer_removal -max_utilization $max_utilization
 utl::info FLW 154 "After sizing: [timing_summary]."
 
+# hold by delay cells, on the few endpoints that the route and the sizing left under the margin
+# In trial top5 a scan link read -0.66 ps at FF after routing and -1.2 ps after the sizing, and the
+# GRT stage's 8 ps margin had not covered the routed wires. The new cells are placed and routed below
+# with the resized ones.
+set eco_hold_margin 4
+set cells_before [llength [$block getInsts]]
+allow_hold_delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+utl::info FLW 157 "After hold repair: [timing_summary], $hold_cells cells added."
+
 # Only new and resized cells move in legalization, so the routing of the rest stands.
 set locked {}
 foreach inst [$block getInsts] {
@@ -209,5 +221,6 @@ close $stream
 set report [open $build_dir/5_2_eco.rpt a]
 puts $report [format "%-48s %s" "routing violations" $violations]
 puts $report [format "%-48s %s" "drivers sized up for slew" $resized]
+puts $report [format "%-48s %s" "cells added for hold" $hold_cells]
 puts $report [format "%-48s %s" "nets on changed cells, routed again" $changed]
 close $report

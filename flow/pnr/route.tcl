@@ -64,13 +64,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-# A level may bar the delay cells (hold_delay_cells in its settings).
-if {![info exists hold_delay_cells]} {
-  set hold_delay_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}
-}
-if {[llength $hold_delay_cells]} {
-  unset_dont_use [get_lib_cells $hold_delay_cells]
-}
+allow_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement

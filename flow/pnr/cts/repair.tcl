@@ -28,14 +28,7 @@ set hold_margin 8
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 
-# The level's *xp* pattern also bars the HB delay cells, which take far fewer cells for a hold fix.
-# A level may bar the delay cells (hold_delay_cells in its settings).
-if {![info exists hold_delay_cells]} {
-  set hold_delay_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}
-}
-if {[llength $hold_delay_cells]} {
-  unset_dont_use [get_lib_cells $hold_delay_cells]
-}
+allow_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 optimize_mirroring

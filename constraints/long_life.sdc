@@ -18,6 +18,15 @@ if {[llength $srams]} {
   set_timing_derate -early -cell_delay 0.855 $srams
 }
 
+# hardened slices
+# A slice's view is nominal, so the lines above grade its arcs once. Its clock-to-output arcs are mostly
+# the slice's own clock tree, which the early clock derate covers in flat timing and the data derate
+# would not. A scan link out of u_slice3 met hold at the top and missed by 6.9 ps flat (trial top5).
+set blocks [get_lib_cells -quiet */atu_slice]
+if {[llength $blocks]} {
+  set_timing_derate -early -cell_delay 0.89 $blocks
+}
+
 # slew limits
 set_max_transition 80 [current_design]
 set_max_transition -clock_path 50 [all_clocks]

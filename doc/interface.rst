@@ -574,6 +574,9 @@ requests, after any number of cycles. ``fl_status`` is OK, PAGE_FAULT or ECC_ERR
 ``fl_perm`` and ``fl_attr`` are the leaf entry's fields (0 unless OK).
 
 ``cfg_valid`` is a one-cycle pulse, and the top sends no other access to the slice until the slice answers
-with a one-cycle ``cfg_done`` pulse. ``cfg_addr`` is the low 12 bits of the ring address (key entries at
+with a one-cycle ``cfg_done`` pulse. The slice registers ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` at its edge, so the earliest answer (a counter, the occupancy or an error) has ``cfg_done``
+high in the second cycle after ``cfg_valid``. A counter read returns the count of the cycle after
+``cfg_valid``, and a counter write clears the counter at the end of that cycle. ``cfg_addr`` is the low 12 bits of the ring address (key entries at
 0x000 to 0x03F, invalidate at 0x100, counters at 0x101 to 0x105). ``cfg_status`` is 0 (OK) or 2 (ERROR),
 and ``cfg_rdata`` is the read data (0 for a write).

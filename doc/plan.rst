@@ -305,6 +305,13 @@ their handshake signal crosses, so only the request and acknowledge pass synchro
 reaches the slices through ``cfg_`` and the directory and leaf table through the walker, and holds the
 two error counters.
 
+Each slice registers its ``cfg_`` inputs at its edge before decoding them. The fan-out's registers stand
+at the middle of the column, up to 170 um from the outer slices' pins, and a counter read decoded
+straight from the pins missed setup by 64 ps at SS when the top and its slices were timed flat (trial
+top5 with run C's slice, flat timing check). The top's own timing, through the slices' views, had shown
+that path met, because a view's setup arcs carry the slice's internal delays without the grade. The
+register costs a slice 42 flops and every access one cycle.
+
 The core reset and the core side's idle level are synchronized into the ring domain. The ring side
 starts a crossing only when the core side is idle and out of reset, and it answers RESET while the core
 is in reset. After a reset of either side, that side starts nothing until the other side's handshake

@@ -1,7 +1,8 @@
-// Register access from the cfg_ port. Counter and occupancy accesses are answered at once. Key-table
-// accesses and the invalidation go through the op lane, and a key-table write or an invalidation is
-// answered only after every request that was in the slice when it took effect has left. That drain
-// tracks queue entries by a mask, which is captured once the requests in S0 to S2 have decided.
+// Register access from the cfg_ port, which is registered at the slice's edge. Counter and occupancy
+// accesses are answered in the cycle after that. Key-table accesses and the invalidation go through the
+// op lane, and a key-table write or an invalidation is answered only after every request that was in the
+// slice when it took effect has left. That drain tracks queue entries by a mask, which is captured once
+// the requests in S0 to S2 have decided.
 module atu_slice_config (
   input  logic        clk,
   input  logic        rst_n,
@@ -48,6 +49,30 @@ module atu_slice_config (
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_ERROR = 2'd2;
 
+  // Access register
+  // The top's cfg_ fan-out reaches the slices over up to 170 um of wire. Decoded straight from the pins,
+  // a read missed setup by 64 ps when the top and its slices were timed flat.
+  logic        access_valid_q;
+  logic        access_write_q;
+  logic [11:0] access_addr_q;
+  logic [27:0] access_wdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_valid_q <= 1'b0;
+    end else begin
+      access_valid_q <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_valid) begin
+      access_write_q <= cfg_write;
+      access_addr_q <= cfg_addr;
+      access_wdata_q <= cfg_wdata[27:0];
+    end
+  end
+
   // Decode
   logic key_access;
   logic invalidate_access;
@@ -56,12 +81,12 @@ module atu_slice_config (
   logic table_access;
   logic error;
 
-  assign key_access = cfg_addr[11:6] == 6'd0;
-  assign invalidate_access = cfg_addr == 12'h100;
-  assign counter_access = (cfg_addr >= 12'h101) && (cfg_addr <= 12'h104);
-  assign occupancy_access = cfg_addr == 12'h105;
-  assign table_access = key_access || (invalidate_access && cfg_write);
-  assign error = !(table_access || counter_access || (occupancy_access && !cfg_write));
+  assign key_access = access_addr_q[11:6] == 6'd0;
+  assign invalidate_access = access_addr_q == 12'h100;
+  assign counter_access = (access_addr_q >= 12'h101) && (access_addr_q <= 12'h104);
+  assign occupancy_access = access_addr_q == 12'h105;
+  assign table_access = key_access || (invalidate_access && access_write_q);
+  assign error = !(table_access || counter_access || (occupancy_access && !access_write_q));
 
   // Table access waiting for the op lane
   logic        op_valid_q;
@@ -72,7 +97,7 @@ module atu_slice_config (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid_q <= 1'b0;
-    end else if (cfg_valid && table_access) begin
+    end else if (access_valid_q && table_access) begin
       op_valid_q <= 1'b1;
     end else if (op_grant) begin
       op_valid_q <= 1'b0;
@@ -80,10 +105,11 @@ module atu_slice_config (
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_valid) begin
-      op_kind_q <= {invalidate_access, !invalidate_access && !cfg_write, !invalidate_access && cfg_write};
-      op_index_q <= cfg_addr[5:0];
-      op_data_q <= cfg_wdata[27:0];
+    if (access_valid_q) begin
+      op_kind_q <= {invalidate_access, !invalidate_access && !access_write_q,
+                    !invalidate_access && access_write_q};
+      op_index_q <= access_addr_q[5:0];
+      op_data_q <= access_wdata_q;
     end
   end
 
@@ -103,7 +129,7 @@ module atu_slice_config (
     logic        counter_clk;
     logic [31:0] count_q;
 
-    assign count_clear[k] = cfg_valid && cfg_write && (cfg_addr == 12'(12'h101 + k));
+    assign count_clear[k] = access_valid_q && access_write_q && (access_addr_q == 12'(12'h101 + k));
 
     atu_clock_gate u_counter_gate (
       .clk      (clk),
@@ -138,9 +164,9 @@ module atu_slice_config (
 
   always_comb begin
     direct_data = '0;
-    if (counter_access && !cfg_write) begin
-      direct_data = counter_q[cfg_addr[1:0] - 2'd1];
-    end else if (occupancy_access && !cfg_write) begin
+    if (counter_access && !access_write_q) begin
+      direct_data = counter_q[access_addr_q[1:0] - 2'd1];
+    end else if (occupancy_access && !access_write_q) begin
       direct_data = {19'd0, occupancy_q};
     end
   end
@@ -194,7 +220,7 @@ module atu_slice_config (
   logic [31:0] rdata_q;
   logic        direct;
 
-  assign direct = cfg_valid && !table_access;
+  assign direct = access_valid_q && !table_access;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,52 +1,21 @@
 #!/usr/bin/env python3
 """Writes own_partial_top.spef and own_partial_block.spef beside this file."""
+import sys
 from pathlib import Path
 
-HEADER = """// Written by write_spef.py beside this file
-*SPEF "ieee 1481-1999"
-*DESIGN "{design}"
-*DATE ""
-*VENDOR "none"
-*PROGRAM "none"
-*VERSION "1.0"
-*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
-*DIVIDER /
-*DELIMITER :
-*BUS_DELIMITER []
-*T_UNIT 1 PS
-*C_UNIT 1 FF
-*R_UNIT 1 KOHM
-*L_UNIT 1 HENRY
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from spef_star import HEADER, net  # noqa: E402
 
-*PORTS
-{ports}
-"""
 FLOP = "DFFHQNx1_ASAP7_75t_R"
 ROOT = "BUFx4_ASAP7_75t_R"
 OUTPUT = "BUFx2_ASAP7_75t_R"
 
-
-def net(name, cap, pins):
-    lines = ["", f"*D_NET {name} {cap}", "*CONN"]
-    for pin, direction, cell in pins:
-        if cell == "port":
-            lines.append(f"*P {pin} {direction}")
-        elif cell == "block":
-            lines.append(f"*I {pin} {direction}")
-        else:
-            lines.append(f"*I {pin} {direction} *D {cell}")
-    lines += ["*CAP", f"1 {name}:0 {cap}", "*RES"]
-    lines += [f"{index} {name}:0 {pin} 0.05" for index, (pin, _, _) in enumerate(pins, 1)]
-    lines.append("*END")
-    return "\n".join(lines) + "\n"
-
-
-block = HEADER.format(design="own_partial_block", ports="clk I\nd I\nq O")
+block = HEADER.format(script="write_spef.py", design="own_partial_block", ports="clk I\nd I\nq O")
 block += net("clk", 0.5, [("clk", "I", "port"), ("capture:CLK", "I", FLOP)])
 block += net("d", 0.5, [("d", "I", "port"), ("capture:D", "I", FLOP)])
 block += net("q", 0.5, [("capture:QN", "O", FLOP), ("q", "O", "port")])
 
-top = HEADER.format(design="own_partial_top", ports="clk I\nin I\nout O")
+top = HEADER.format(script="write_spef.py", design="own_partial_top", ports="clk I\nin I\nout O")
 top += net("clk", 0.5, [("clk", "I", "port"), ("root_buffer:A", "I", ROOT)])
 top += net("clk_root", 1.0, [("root_buffer:Y", "O", ROOT), ("launch:CLK", "I", FLOP), ("u_block:clk", "I", "block"),
                              ("last:CLK", "I", FLOP)])

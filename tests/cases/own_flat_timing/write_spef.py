@@ -1,48 +1,18 @@
 #!/usr/bin/env python3
 """Writes own_top.spef and own_block.spef: each net a star from a centre node, with a lumped cap there."""
+import sys
 from pathlib import Path
 
-HEADER = """// Written by write_spef.py beside this file
-*SPEF "ieee 1481-1999"
-*DESIGN "{design}"
-*DATE ""
-*VENDOR "none"
-*PROGRAM "none"
-*VERSION "1.0"
-*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
-*DIVIDER /
-*DELIMITER :
-*BUS_DELIMITER []
-*T_UNIT 1 PS
-*C_UNIT 1 FF
-*R_UNIT 1 KOHM
-*L_UNIT 1 HENRY
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from spef_star import HEADER, net  # noqa: E402
 
-*PORTS
-{ports}
-"""
 DELAY = "HB4xp67_ASAP7_75t_R"
 FLOP = "DFFHQNx1_ASAP7_75t_R"
 INVERTER = "INVx1_ASAP7_75t_R"
 
 
-def net(name, cap, pins):
-    lines = ["", f"*D_NET {name} {cap}", "*CONN"]
-    for pin, direction, cell in pins:
-        if cell == "port":
-            lines.append(f"*P {pin} {direction}")
-        elif cell == "block":
-            lines.append(f"*I {pin} {direction}")
-        else:
-            lines.append(f"*I {pin} {direction} *D {cell}")
-    lines += ["*CAP", f"1 {name}:0 {cap}", "*RES"]
-    lines += [f"{index} {name}:0 {pin} 0.05" for index, (pin, _, _) in enumerate(pins, 1)]
-    lines.append("*END")
-    return "\n".join(lines) + "\n"
-
-
 # block: six delay cells on the clock, the last driving 40 fF
-block = HEADER.format(design="own_block", ports="clk I\nd I\nq O")
+block = HEADER.format(script="write_spef.py", design="own_block", ports="clk I\nd I\nq O")
 chain = ["clk"] + [f"c{i}" for i in range(1, 7)]
 for i, name in enumerate(chain):
     pins = [("clk", "I", "port")] if name == "clk" else [(f"delay{i}:Y", "O", DELAY)]
@@ -57,7 +27,7 @@ block += net("n3", 0.5, [("inverter2:Y", "O", INVERTER), ("second:D", "I", FLOP)
 block += net("q", 0.5, [("second:QN", "O", FLOP), ("q", "O", "port")])
 
 # top
-top = HEADER.format(design="own_top", ports="clk I\nin I\nout O")
+top = HEADER.format(script="write_spef.py", design="own_top", ports="clk I\nin I\nout O")
 top += net("clk", 1.0, [("clk", "I", "port"), ("root_buffer:A", "I", "BUFx4_ASAP7_75t_R")])
 top += net("clk_root", 2.0, [("root_buffer:Y", "O", "BUFx4_ASAP7_75t_R"), ("top_flop:CLK", "I", FLOP),
                              ("u_block:clk", "I", "block")])

@@ -58,7 +58,10 @@ utl::info FLW 140 "Global route: setup WNS [format %.1f [expr {1e12 * [sta::wors
 
 # repair at SS and FF on the global route's parasitics
 set hold_margin 8
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# Detailed routing moved the top's slews by up to 20% either way from the global route's figures in trial
+# top5 (an AO21x2 output from 86 to 104 ps at SS), so the top's repair here aims at 64 ps.
+set route_slew_margin [dict get {atu_slice 10 atu_top 20} $level]
+repair_design -slew_margin $route_slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
@@ -69,6 +72,15 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+
+# slew again on the rerouted nets
+# Legalizing the repair's buffers moved some by up to 37 um, and trial top5 left this stage with 35
+# slews over the limit, up to 140 ps, although the repair above had reported none remaining.
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_slew.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
@@ -79,7 +91,7 @@ source $pnr_dir/report_stage.tcl
 
 # Global route stops on overflow, so the reports hold what the last incremental round left.
 set overflow 0
-foreach name {5_1_congestion 5_1_congestion_repair 5_1_congestion_timing} {
+foreach name {5_1_congestion 5_1_congestion_repair 5_1_congestion_timing 5_1_congestion_slew} {
   if {[file exists $build_dir/$name.rpt]} {
     set stream [open $build_dir/$name.rpt]
     set overflow [regexp -all {overflow} [read $stream]]

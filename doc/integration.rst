@@ -270,7 +270,17 @@ is its own SDC. An earlier note that the slice's arcs were derated twice at the 
 The top's SDC derates cell and net delays (``-cell_delay``, ``-net_delay``), not setup and hold
 constraints, so the slice's input checks at the top carry no grade, and neither does the 10% on the
 SRAMs inside the slice. The flat timing of the top with the four slices, which the project runs as
-its own check, times every path of both levels with the grade and covers this.
+its own check, times every path of both levels with the grade and covers this. It found two such
+paths in trial top5, and both were changed:
+
+- A counter read from the ring was decoded inside the slice straight from the ``cfg_`` pins, and it
+  missed setup flat by 64.1 ps while the top's own timing showed it met. The slice now registers its
+  ``cfg_`` inputs at its edge (see *Rowlock-ATU interface*, register access).
+- A scan link out of ``u_slice3`` met hold at the top and missed by 6.9 ps flat, because most of a
+  slice's clock-to-output arc is its own clock tree, which takes the early clock derate of 0.89 in
+  flat timing and the data derate of 0.95 through the view. The grade now gives the slices' arcs the
+  early derate of 0.89 (``long_life.sdc``, hardened slices), which is at most the data part's 6% too
+  pessimistic.
 
 The chip should time ``atu_top`` with these models and apply the grade from ``long_life.sdc`` to the
 block's cells in its own SDC. A model with the grade built in is not produced yet.

@@ -34,7 +34,7 @@ define route_level
 # clock tree, and repair at SS and FF
 build/$(1)/.cts.sha256: build/$(1)/3_place.odb $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef) FORCE
 	@$$(STAMP) $$@ build/$(1)/.place.sha256 $$(call route_common,$(1)) $(PNR)/cts.tcl \
-	  $(addprefix $(PNR)/cts/,sinks.tcl tree.tcl gates.tcl balance.tcl rounds.tcl slew.tcl repair.tcl) \
+	  $(addprefix $(PNR)/cts/,split.tcl sinks.tcl tree.tcl gates.tcl balance.tcl rounds.tcl slew.tcl repair.tcl) \
 	  $(PNR)/scan_reorder.tcl $(PNR)/scan_procs.tcl
 
 build/$(1)/4_cts.odb: build/$(1)/.cts.sha256
@@ -55,7 +55,7 @@ route-$(1): build/$(1)/5_route.odb
 
 # post-route repair of slew, setup and hold, with its own detailed route
 build/$(1)/.eco.sha256: build/$(1)/5_route.odb FORCE
-	@$$(STAMP) $$@ build/$(1)/.route.sha256 $$(call route_common,$(1)) $(PNR)/eco.tcl -t "threads=$$(NUM_THREADS)"
+	@$$(STAMP) $$@ build/$(1)/.route.sha256 $$(call route_common,$(1)) $(PNR)/eco.tcl $(PNR)/cts/split.tcl -t "threads=$$(NUM_THREADS)"
 
 build/$(1)/5_2_eco.odb: build/$(1)/.eco.sha256
 	$$(call route_env,$(1)) $$(OPENROAD) $(PNR)/eco.tcl 2>&1 | tee build/$(1)/5_2_eco.log

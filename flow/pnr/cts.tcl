@@ -17,12 +17,19 @@ set trunk_layers $grade_clock_trunk_layers($level)
 set_wire_rc -clock -layer [lindex $trunk_layers 0]
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 
+source $pnr_dir/cts/split.tcl
 source $pnr_dir/cts/sinks.tcl
 source $pnr_dir/cts/tree.tcl
 source $pnr_dir/cts/gates.tcl
 source $pnr_dir/cts/balance.tcl
 source $pnr_dir/cts/slew.tcl
 source $pnr_dir/cts/repair.tcl
+
+# clock slew again after the repairs
+# In the slice of 23:05 UTC the slew rounds ended with no net over 40 ps, and the same nets, unmoved,
+# read up to 112.8 ps once the repairs had run. The timer's figures for nets that the rounds had
+# changed were not current within the rounds, and after the repairs they were.
+source $pnr_dir/cts/slew.tcl
 
 global_connect
 estimate_parasitics -placement

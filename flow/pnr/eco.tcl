@@ -111,6 +111,52 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# clock nets over the clock slew target at SS
+# The global router gives clock nets that reach registers the signal layers, and in trial top5 a 17-pin
+# leaf beside the walker's directory read 74 ps at SS after routing against 23 ps after the tree. Such a
+# net's driver goes up to BUFx16f, or it gets a copy that takes half of its loads, or with three loads or
+# fewer a repeater at their centre.
+source $pnr_dir/cts/split.tcl
+set clock_slew_target 45
+set strong_buffer BUFx16f_ASAP7_75t_SL
+set splits 0
+set clock_fixes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(BUF|ICG)} $master] || [$driver isDoNotTouch]} {
+    continue
+  }
+  set worst 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  if {$worst <= $clock_slew_target} {
+    continue
+  }
+  if {[string match BUF* $master] && $master ne $strong_buffer} {
+    $driver swapMaster [[ord::get_db] findMaster $strong_buffer]
+  } elseif {$loads > 3} {
+    split_driver $net eco_split
+  } elseif {![string match clkbuf_*repeat* [$driver getName]]} {
+    repeat_loads $net $strong_buffer eco_repeat
+  } else {
+    continue
+  }
+  incr clock_fixes
+  utl::info FLW 158 [format "Clock net %s: %.1f ps at SS on %d loads, driver %s." [$net getName] $worst $loads $master]
+}
+
 # setup by sizing and threshold swap
 # The margin covers the reroute of the changed nets: in run C the slice's sizing reached 0.0 ps and the
 # routed result read -0.6 ps.
@@ -134,7 +180,7 @@ utl::info FLW 157 "After hold repair: [timing_summary], $hold_cells cells added.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -222,5 +268,6 @@ set report [open $build_dir/5_2_eco.rpt a]
 puts $report [format "%-48s %s" "routing violations" $violations]
 puts $report [format "%-48s %s" "drivers sized up for slew" $resized]
 puts $report [format "%-48s %s" "cells added for hold" $hold_cells]
+puts $report [format "%-48s %s" "clock nets with a larger or a copied driver" $clock_fixes]
 puts $report [format "%-48s %s" "nets on changed cells, routed again" $changed]
 close $report

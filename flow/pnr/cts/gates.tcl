@@ -74,50 +74,6 @@ dict for {name pins} $sram_clocks {
     [dict get $root_clocks [lindex $pins 0 1]]]
 }
 
-# Sinks in groups by location: a few rounds of k-means from sinks spread along x, each group of about
-# equal size. Returns the members of each group, as indices into points, and the group centres.
-proc location_groups {points groups} {
-  set order [lsort -integer -index 0 $points]
-  set centres {}
-  for {set k 0} {$k < $groups} {incr k} {
-    lappend centres [lindex $order [expr {(2 * $k + 1) * [llength $order] / (2 * $groups)}]]
-  }
-  set capacity [expr {([llength $points] + $groups - 1) / $groups + 2}]
-  for {set round 0} {$round < 10} {incr round} {
-    set members [lrepeat $groups {}]
-    set index 0
-    foreach point $points {
-      set best 1e18
-      set closest 0
-      for {set k 0} {$k < $groups} {incr k} {
-        lassign [lindex $centres $k] cx cy
-        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
-        if {$distance < $best && [llength [lindex $members $k]] < $capacity} {
-          set best $distance
-          set closest $k
-        }
-      }
-      lset members $closest [concat [lindex $members $closest] $index]
-      incr index
-    }
-    for {set k 0} {$k < $groups} {incr k} {
-      set group [lindex $members $k]
-      if {![llength $group]} {
-        continue
-      }
-      set sum_x 0
-      set sum_y 0
-      foreach index $group {
-        lassign [lindex $points $index] px py
-        incr sum_x $px
-        incr sum_y $py
-      }
-      lset centres $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    }
-  }
-  list $members $centres
-}
-
 # A gate drives up to gate_fanout registers itself. One with more, or with registers spread wider than
 # gate_span, is cloned, and each copy drives one group of registers from the middle of the group, at the
 # depth of a single gate. Left as placed, a gate drove 15 registers over up to 79 um from 60 um away, and

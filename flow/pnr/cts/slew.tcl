@@ -7,37 +7,13 @@
 # or a gate driver and at least split_loads loads gets a copy of its driver, with the same inputs. The
 # loads are split in two groups by location and each driver stands in the middle of its group, so the
 # arrivals below stay within a few ps. Split into single loads, each driver moved onto its load and its
-# own input wire grew instead (97 ps). The target leaves 10 ps of the 50 ps limit for the routed wires.
+# own input wire grew instead (97 ps). A net with a BUFx16f driver and fewer loads gets a BUFx16f at the
+# centre of its loads. A split can lengthen the net above it, so the rounds go on until no net is over.
+# The target leaves 10 ps of the 50 ps limit for the routed wires.
 set slew_target 40
 set split_loads 3
 set strong_buffer BUFx16f_ASAP7_75t_SL
-set split_rounds 4
-set splits 0
-
-proc split_driver {net} {
-  set block [ord::get_db_block]
-  set driver [[$net getFirstOutput] getInst]
-  set output [[[$net getFirstOutput] getMTerm] getName]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  lassign [location_groups [lmap iterm $loads {[$iterm getInst] getLocation}] 2] members centres
-  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split[incr ::splits]]
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  set copy_net [odb::dbNet_create $block clknet_split_$::splits]
-  $copy_net setSigType CLOCK
-  [$copy findITerm $output] connect $copy_net
-  foreach index [lindex $members 1] {
-    set iterm [lindex $loads $index]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  $driver setLocation {*}[lindex $centres 0]
-  $copy setLocation {*}[lindex $centres 1]
-  $copy setPlacementStatus PLACED
-}
+set split_rounds 8
 
 for {set round 0} {$round < $split_rounds} {incr round} {
   set over {}
@@ -90,7 +66,9 @@ for {set round 0} {$round < $split_rounds} {incr round} {
     if {[string match BUF* $master] && $master ne $strong_buffer} {
       $driver swapMaster [[ord::get_db] findMaster $strong_buffer]
     } elseif {[llength [$net getITerms]] > $split_loads} {
-      split_driver $net
+      split_driver $net split
+    } elseif {![string match clkbuf_repeat* [$driver getName]]} {
+      repeat_loads $net $strong_buffer repeat
     }
   }
   utl::info FLW 138 "Slew round $round: [llength $over] clock nets over $slew_target ps at SS."

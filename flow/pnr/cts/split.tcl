@@ -1,0 +1,98 @@
+# Clock loads in groups by location, and a clock driver copied to take half of its loads
+
+# Sinks in groups by location: a few rounds of k-means from sinks spread along x, each group of about
+# equal size. Returns the members of each group, as indices into points, and the group centres.
+proc location_groups {points groups} {
+  set order [lsort -integer -index 0 $points]
+  set centres {}
+  for {set k 0} {$k < $groups} {incr k} {
+    lappend centres [lindex $order [expr {(2 * $k + 1) * [llength $order] / (2 * $groups)}]]
+  }
+  set capacity [expr {([llength $points] + $groups - 1) / $groups + 2}]
+  for {set round 0} {$round < 10} {incr round} {
+    set members [lrepeat $groups {}]
+    set index 0
+    foreach point $points {
+      set best 1e18
+      set closest 0
+      for {set k 0} {$k < $groups} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+        if {$distance < $best && [llength [lindex $members $k]] < $capacity} {
+          set best $distance
+          set closest $k
+        }
+      }
+      lset members $closest [concat [lindex $members $closest] $index]
+      incr index
+    }
+    for {set k 0} {$k < $groups} {incr k} {
+      set group [lindex $members $k]
+      if {![llength $group]} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach index $group {
+        lassign [lindex $points $index] px py
+        incr sum_x $px
+        incr sum_y $py
+      }
+      lset centres $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  list $members $centres
+}
+
+# A copy of a clock net's driver, with the same inputs, takes the loads of one of two location groups.
+# Each driver stands in the middle of its group. ::splits numbers the copies, and tag names them.
+set splits 0
+proc split_driver {net tag} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set output [[[$net getFirstOutput] getMTerm] getName]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [location_groups [lmap iterm $loads {[$iterm getInst] getLocation}] 2] members centres
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_${tag}[incr ::splits]]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block clknet_${tag}_$::splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm $output] connect $copy_net
+  foreach index [lindex $members 1] {
+    set iterm [lindex $loads $index]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $driver setLocation {*}[lindex $centres 0]
+  $copy setLocation {*}[lindex $centres 1]
+  $copy setPlacementStatus PLACED
+}
+
+# A repeater at the centre of a clock net's loads takes all of them, so that the driver sees one load
+# at the end of the wire.
+proc repeat_loads {net master tag} {
+  set block [ord::get_db_block]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_${tag}[incr ::splits]]
+  set repeater_net [odb::dbNet_create $block clknet_${tag}_$::splits]
+  $repeater_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $repeater_net
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeater_net
+  $repeater setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $repeater setPlacementStatus PLACED
+}

@@ -717,3 +717,134 @@ against the slices' internal insertion, which is the next step for it.
 The top's ECO was tried again on run B's routed top. After DRT-1231 the retry found the pin, took
 its nets' wires off and started a second detailed route, which was stopped by hand 14 minutes later to
 fix the tee fault above. The retry's route has not been seen to finish.
+
+Closing changes of the night
+----------------------------
+
+The trials below ran from 22:45 UTC on 2026-12-25, each in a folder of its own, on trial top5's routed
+top (with run C's slice views) and on the slice as the new RTL places it. Their results set the content
+of run F.
+
+Flat timing: the cfg reads and the graded views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All of trial top5's flat setup misses (121 endpoints at SS) end at a slice's ``cfg_rdata`` register and
+start at ``u_ring_core.address_q``::
+
+   u_ring_core.address_q[9]/CLK   360.8 ps   top register, 6 delay buffers after the port
+   u_slice0/input13984/Y          716.5 ps   after 5 repeaters over the column
+   u_slice0/cfg_rdata[14]/D      1244.7 ps   after the slice's address decode and read select
+   capture u_slice0/cfg_rdata[14]/CLK at 1225.8 - 943 = 282.8 ps, slack -64.1 ps
+
+The top's tree is balanced to the slices' registers (the top's registers arrive at 360.8 ps late and the
+slice's at 282.8 ps early, the grade's 0.22 spread on clock paths that share 34 ps). The top's own timing
+read this path as met, because the slice's view carries the decode inside its setup arc without the
+grade: 0.11 of about 530 ps of decode and 0.11 of the slice's 130 ps of internal insertion, about 73 ps
+in all, against the 75 ps that flat timing finds. A factor on the views' check arcs
+(``set_timing_derate -cell_check``) would not serve, because a check whose value is negative would come
+out smaller. So the slice registers its ``cfg_`` inputs at its edge (9fdea26, 42 flops a slice, one
+cycle more for each access). The benches pass at both levels with it (``signoff --only
+lock,design,bench`` at 22:52 UTC), since the bench waits for ``cfg_done`` and keeps a counter unknown
+while a clear is on its way.
+
+The flat hold miss, -6.9 ps at FF from ``u_slice3/.../count_q[23]`` to the top's first scan flop, is the
+same effect on a clock-to-output arc: through the view it took the data derate of 0.95, where flat
+timing gives the slice's clock tree 0.89. The grade now gives the slices' arcs the early derate of 0.89.
+
+The routed ECO's hold step
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO sized for setup and slew only, and trial top5 kept one scan link at -1.2 ps at FF. It now
+repairs hold by delay cells to a 4 ps margin after the sizing (129d9cb). The slice's routed worst hold in
+run C was +5.2 ps, so it adds nothing there. On trial top5's route (ecoH, 4 threads, 22:50 UTC)::
+
+   FLW-0154 After sizing: setup WNS 15.2 ps, hold WNS -0.7 ps, 56 slew misses.
+   FLW-0157 After hold repair: setup WNS 15.2 ps, hold WNS 4.1 ps, 56 slew misses, 1 cells added.
+   atu_top 5_2_eco: setup +11.6 ps at SS, hold +3.8 ps at FF, 49 slew misses,
+     19 clock tree pins over 50 ps at SS (worst 84.3 ps)
+
+Clock slew after routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 15 register clock pins over 50 ps at TT in trial top5 (74 ps at SS) sit on one 17-pin net beside the
+walker's directory, ``clknet_leaf_22_core_clk_regs``, 53 um tall with a repair buffer at its far end. At
+the tree stage it read 22.7 ps at SS on the M5 estimate and 23.4 ps on an M2 estimate, and 80.6 ps after
+global routing. Trial top5's detailed route laid it 75% on M2 to M4 (the global router gives a net
+whose loads are all register clock pins the signal layers; in run C's slice such nets lie 90% on M2
+and M3, while nets with buffer or gate loads lie 76 to 93% on M5 and M6). The tree stage does not see it, so the routed ECO
+now looks at every clock net on the extracted parasitics and, over 45 ps at SS, sizes its driver up to
+BUFx16f, copies the driver for half of its loads, or puts a repeater at the centre of three loads or
+fewer. On trial top5's route (ecoC, 3 threads, 23:07 UTC)::
+
+   FLW-0158 Clock net clknet_leaf_22_core_clk_regs: 84.3 ps at SS on 16 loads, driver BUFx16f_ASAP7_75t_SL.
+   FLW-0158 Clock net clknet_1_0_0_core_clk_regs: 55.7 ps at SS on 5 loads, driver BUFx16f_ASAP7_75t_SL.
+   FLW-0158 Clock net net37177: 45.7 ps at SS on 6 loads, driver BUFx6f_ASAP7_75t_SL.
+   FLW-0158 Clock net net37183: 62.4 ps at SS on 1 loads, driver BUFx4f_ASAP7_75t_SL.
+   FLW-0157 After hold repair: setup WNS 15.2 ps, hold WNS 4.1 ps, 47 slew misses, 7 cells added.
+   atu_top 5_2_eco: setup +1.8 ps at SS, hold +3.8 ps at FF, 31 slew misses,
+     clock tree worst pin 46.0 ps at SS, none over 50 ps
+
+The new clock loads moved arrivals by a few ps, so hold fell to -7.2 ps before the hold step and setup
+came out at +1.8 ps instead of +11.6 ps.
+
+Run E and the slice's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run E, a ``make signoff NUM_THREADS=6`` from a clean clone of 9222026 (23:02 UTC), was the first with
+the registered ``cfg_`` inputs. Its slice placed at -4.1 ps and stopped at the global-route floor::
+
+   atu_slice 4_cts: setup -0.1 ps, hold +4.8 ps at FF, register skew 86.1 ps,
+     worst tree pin 112.8 ps at SS, 11 pins over 50 ps (run C: 60.2 ps skew, 56.2 ps, 5 pins)
+   FLW-0140 Global route: setup WNS -55.5 ps, hold WNS -0.8 ps before repair.
+   FLW-0141 Global route misses by too much for detailed routing (setup -38.2 ps, hold 6.5 ps).
+
+The misses run from ``s2_a_data_q[41]`` into the queue, launched at 220.0 ps and captured at 159.9 ps,
+so the tree's skew took 60 ps of the path. Two nets carry the tree's slew: ``clknet_gates_7`` (a BUFx12f
+driving two copies of the walk-interface clock gate 93 um away, 112.8 ps) and ``clknet_1_0_0_core_clk``
+(a first-level net that two split copies lengthened to 115 um, 105.3 ps). A trace in the slew rounds
+showed both under 40 ps when the rounds ended and, on the same placement, 97 to 113 ps once the CTS
+repairs had run. A fresh session on the saved database gives the second figures, so the rounds worked
+on figures that were not current for the nets they had just changed. The rounds now run a second time
+after the repairs, a net with a BUFx16f driver and three loads or fewer gets a repeater at the centre
+of its loads, and the rounds go on to eight (00cf384).
+
+On run E's placement (slice trials from 23:24 UTC, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree stage
+     - global route
+   * - sliceT: repeaters, rounds once
+     - skew 91.9 ps, 10 pins over 50 ps (112.8 ps)
+     - -61.5 ps before repair, -38.1 ps after, stopped at the floor
+   * - sliceT2: rounds again after the repairs
+     - skew 106.2 ps, 2 pins over 50 ps (50.5 ps), hold -25.5 ps at FF
+     - -40.4 ps before repair, +0.1 ps after the setup repair, -42.3 ps after the hold repair and the
+       second slew repair, stopped at the floor
+   * - sliceT3: setup repaired again after the second slew repair
+     - as sliceT2
+     - -3.4 ps at SS, hold +7.0 ps at FF, worst tree pin 46.7 ps, none over 50 ps, 41 slew misses
+
+The second slew repair at global routing (its 21 buffers on 11 nets) had found 315 endpoints failing
+again, and the setup repair after it restored them.
+
+DRC on the present sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drc tool row was tried again with signoff 1.6d on trial top5's final database (``--only drc``,
+847 s, 173 of 864 windows). The verdict is the same: 1,398 M4.W.3 markers, and the note names only the
+top's own SRAMs as black boxes. ``scripts/own/drc_markers_on_sram_pins.py`` on those markers::
+
+   atu_slice: 7 SRAMs, 284 M4 supply pin shapes, 3952 supply vias on them (0 on a pin of the other net), 24964 other supply vias with M4
+   M4.W.3: 1398 markers, 1398 on an SRAM supply pin via, 0 off, 711 vias marked
+
+Clock layers
+~~~~~~~~~~~~
+
+Run C's slice has 181.4 um of trunk wire below M5 in segments over 1 um, besides 157.8 um of shorter
+segments that the check takes as pin access. Of the 181.4 um, 174.3 um are on M4, 133.8 um are on nets
+whose loads are all buffers and 47.6 um on the seven nets with buffers and registers, and 97.8 um are
+in runs of 5 to 13 um that the detailed router laid on M4 inside guides on M5 and M6. Neither router
+here takes a layer range for one net, so this row stays open.

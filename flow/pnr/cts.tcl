@@ -25,11 +25,16 @@ source $pnr_dir/cts/balance.tcl
 source $pnr_dir/cts/slew.tcl
 source $pnr_dir/cts/repair.tcl
 
-# clock slew again after the repairs
+# clock slew again after the repairs (slice)
 # In the slice of 23:05 UTC the slew rounds ended with no net over 40 ps, and the same nets, unmoved,
 # read up to 112.8 ps once the repairs had run. The timer's figures for nets that the rounds had
-# changed were not current within the rounds, and after the repairs they were.
-source $pnr_dir/cts/slew.tcl
+# changed were not current within the rounds, and after the repairs they were. The top of run F, with
+# this pass, came to its global route with hold at -124.6 ps at FF behind a first-level clock net that
+# read 130 ps of wire delay, where trial top5 without it had +7.0 ps, so the top leaves its remaining
+# clock slews to the routed ECO.
+if {$level eq "atu_slice"} {
+  source $pnr_dir/cts/slew.tcl
+}
 
 global_connect
 estimate_parasitics -placement

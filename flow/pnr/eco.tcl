@@ -6,7 +6,10 @@ source [file join [file dirname [info script]] corners.tcl]
 source $pnr_dir/$level.tcl
 source $::env(GRADE_DIR)/cts.tcl
 
-read_db $build_dir/5_route.odb
+# ECO_FROM and ECO_TO name the stages: a first round from 5_route, a second from 5_2_eco.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_2_eco"}]
+read_db $build_dir/$eco_from.odb
 set ::clock_tree_built 1
 read_timing
 # scan_en is constant in both sign-off modes, so it has no hold check.
@@ -18,7 +21,7 @@ set trunk_layers $grade_clock_trunk_layers($level)
 set_wire_rc -clock -layer [lindex $trunk_layers 0]
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 foreach corner $session_corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$eco_from.spef
 }
 proc timing_summary {} {
   format "setup WNS %.1f ps, hold WNS %.1f ps, %d slew misses" [expr {1e12 * [sta::worst_slack_cmd max]}] \
@@ -212,16 +215,16 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 151 "$changed nets on changed cells are routed again."
-global_route -end_incremental -congestion_report_file $build_dir/5_2_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${eco_to}_congestion.rpt
 global_connect
 
 # detailed route
 # The router can stop on a pin that has no access point (DRT-1231), also on a net that the ECO did not
 # touch. That net's wires and those of its cell's other nets come off, and the route runs again.
 set retries 0
-while {[catch {tee -file $build_dir/5_2_eco_route.log \
-    [list detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]} message]} {
-  set stream [open $build_dir/5_2_eco_route.log]
+while {[catch {tee -file $build_dir/${eco_to}_route.log \
+    [list detailed_route -output_drc $build_dir/${eco_to}_drc.rpt -drc_report_iter_step 5 -verbose 1]} message]} {
+  set stream [open $build_dir/${eco_to}_route.log]
   set found [regexp {Pin (\S+)/[^/\s]+ does not have access point} [read $stream] -> inst_name]
   close $stream
   set inst "NULL"
@@ -245,26 +248,26 @@ while {[catch {tee -file $build_dir/5_2_eco_route.log \
   incr retries
   utl::warn FLW 156 "No access point on [$inst getName]: its nets are routed again (retry $retries)."
 }
-check_antennas -report_file $build_dir/5_2_eco_antennas.rpt
+check_antennas -report_file $build_dir/${eco_to}_antennas.rpt
 if {![design_is_routed]} {
   utl::error FLW 152 "Detailed routing left nets unrouted after the ECO."
 }
-write_stage 5_2_eco
+write_stage $eco_to
 
 # Extraction replaces the router's patches in the session, so it comes after the database is written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_2_eco.spef
+write_spef $build_dir/${eco_to}.spef
 foreach corner $session_corners {
-  read_spef -corner $corner $build_dir/5_2_eco.spef
+  read_spef -corner $corner $build_dir/${eco_to}.spef
 }
-set stage 5_2_eco
+set stage $eco_to
 source $pnr_dir/report_stage.tcl
 
-set stream [open $build_dir/5_2_eco_drc.rpt]
+set stream [open $build_dir/${eco_to}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream
-set report [open $build_dir/5_2_eco.rpt a]
+set report [open $build_dir/${eco_to}.rpt a]
 puts $report [format "%-48s %s" "routing violations" $violations]
 puts $report [format "%-48s %s" "drivers sized up for slew" $resized]
 puts $report [format "%-48s %s" "cells added for hold" $hold_cells]

@@ -67,20 +67,21 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-allow_hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
 
-# slew again on the rerouted nets, then setup once more
+# slew again on the rerouted nets, setup once more, then hold
 # Legalizing the repair's buffers moved some by up to 37 um, and trial top5 left this stage with 35
 # slews over the limit, up to 140 ps, although the repair above had reported none remaining. In a slice
 # of 23:40 UTC this repair's 21 buffers and the reroute took setup from +0.1 to -42.3 ps, so setup is
-# repaired again after it.
+# repaired again after it. Hold comes last: in trial topG (run F's top placement), hold repaired to
+# +7.3 ps went to -20.5 ps through this repair and its reroute.
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+allow_hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_slew.rpt

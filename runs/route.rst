@@ -848,3 +848,67 @@ segments that the check takes as pin access. Of the 181.4 um, 174.3 um are on M4
 whose loads are all buffers and 47.6 um on the seven nets with buffers and registers, and 97.8 um are
 in runs of 5 to 13 um that the detailed router laid on M4 inside guides on M5 and M6. Neither router
 here takes a layer range for one net, so this row stays open.
+
+Run F
+~~~~~
+
+Run F is ``make signoff NUM_THREADS=6`` on a clean clone of 00cf384, started at 23:50 UTC on
+2026-12-25 with an empty build folder. It ended at 01:28 UTC with ``make signoff failed: atu_top-layout
+handoff atu_top own-checks``: the slice was built and signed off, and the top stopped at its
+global-route floor.
+
+The slice placed, built its tree and globally routed exactly as trial sliceT3 (-3.4 ps at global route),
+and its detailed route ended with no violation. The ECO then sized 37 drivers and took setup from
+-10.2 ps to +5.2 ps before its reroute of 218 nets, which left -7.9 ps::
+
+   atu_slice 5_route: setup -10.2 ps, hold +2.0 ps at FF, 129 slew misses, worst tree pin 43.8 ps,
+     register skew 96.8 ps, utilization 55.4%, routing violations 0
+   atu_slice 5_2_eco: setup -7.9 ps, hold +5.0 ps at FF, 65 slew misses, worst tree pin 42.8 ps
+
+Its sign-off (01:00 UTC, from run F's own checkout)::
+
+   OPEN  slack        setup/func/SS: -0.007885 ns, u_queue.pick_index_q[1]$_SDFF_PP1_/QN to
+                      u_queue.candidate_valid_q$_SDFF_PN0_/D; 5 of 9823 endpoints miss
+   OPEN  electrical   slew/func/SS: 62 pins over; worst _33195_/A1 0.121 ns
+   PASS  clocks       10 of 10 items passed
+   PASS  mutants      2 of 2 items passed (survivors 94, 95 and 104, as before)
+   PASS  gatesim      24 of 24 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN atu_slice (not signed off): 26 passed; open: slack, electrical
+
+Clocks now pass at the slice with the slew rounds run again after the CTS repairs. The own checks on the
+slice passed the scan shift (8 of 8 chains), the floorplan (55.4%, 9.9% SLVT) and the four-state
+simulation, and the clock layers missed with 153.5 um below M5 (142.0 um of pin access besides).
+
+The slew misses that sizing cannot reach are mostly behind BUFx24 repeaters: ``place9858`` (BUFx24,
+17 loads over 33 by 14 um) is driven by an INVx1 and gives 121 ps at SS, TT and FF alike. A variant of
+the ECO that sized the stage before a buffer at its largest and put a BUFx6f after a logic cell at its
+largest (trial eco3S, a second round on run F's slice) came to +2.7 ps and 46 slew misses, against
++4.6 ps and 36 for a plain second round (trial eco2S), so it was dropped.
+
+A second ECO round on run F's slice (eco2S, 3 threads, 00:49 UTC) read the first round's database and
+extraction::
+
+   FLW-0150 Extracted: setup WNS -7.9 ps, hold WNS 5.0 ps, 65 slew misses before the ECO.
+   FLW-0154 After sizing: setup WNS 5.0 ps, hold WNS 5.0 ps, 41 slew misses.
+   atu_slice 5_2_eco: setup +4.6 ps at SS, hold +5.0 ps at FF, 36 slew misses, 0 routing violations
+
+So the ECO now runs twice (5_2_eco and 5_3_eco, bf6c597). Trial F2 wrote the final database and the
+views from that second round by hand, with run F's commands (final.tcl with ``ROUTED_DB`` and
+views.tcl for each kind), and its sign-off is recorded below.
+
+Run F's top placed at +23.6 ps and built its tree at +22.3 ps and +1.8 ps of hold at FF. Its global
+route read hold at -124.6 ps at FF before repair, and the hold repair stopped at -51.8 ps with
+RSZ-0064, so the stage stopped at its floor::
+
+   FLW-0140 Global route: setup WNS -14.1 ps, hold WNS -124.6 ps before repair.
+   FLW-0141 Global route misses by too much for detailed routing (setup -4.5 ps, hold -52.4 ps).
+
+The worst hold path is a scan link between two ``u_walker.directory_valid_q`` registers whose capture
+clock passes ``clknet_2_3_0_core_clk_regs``, a first-level net of about 75 um from (198.0, 252.5) to two
+repeaters near y = 198, on which the global route's parasitics give 130 ps of wire delay at FF. The
+capture clock arrives at 365.6 ps and the launch at 169.5 ps. Trial topG built the top's tree again
+from run F's placement without the slew rounds after the CTS repairs (the slice keeps them), and came
+to global routing at +9.9 ps and -69.8 ps of hold; its hold repair reached +7.3 ps, and the second slew
+repair with its setup repair and reroute took hold to -20.5 ps, so it stopped at the floor too. The
+hold repair now comes after the second slew and setup repairs (36f7f50).

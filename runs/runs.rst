@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest last. Setup figures are at SS with the long-life
 derates and 30 ps of uncertainty; hold is at FF. Area is standard-cell area without taps and fill. A dash
-means that the stage did not produce the figure. Times are UTC on 2026-12-24 and 2026-12-25.
+means that the stage did not produce the figure. Times are UTC from 2026-12-24 to 2026-12-26 (runs E and F and their trials start on the evening of 2026-12-25 and end after midnight).
 
 .. list-table::
    :header-rows: 1
@@ -326,5 +326,65 @@ means that the stage did not produce the figure. Times are UTC on 2026-12-24 and
      - -1.2
      - 0
      - 0
+     - \-
+     - :doc:`route`
+   * - 23:14 run E (9222026), slice global route, stopped at the floor
+     - slice
+     - global route
+     - -38.2
+     - -5,047.3
+     - +6.5
+     - 0
+     - \-
+     - 4,562
+     - :doc:`route`
+   * - 23:48 trial sliceT3 on run E's placement
+     - slice
+     - global route
+     - -3.4
+     - -10.1
+     - +7.0
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 00:43 run F (00cf384), slice after one ECO round
+     - slice
+     - GDS
+     - -7.9
+     - -18.9
+     - +5.0
+     - 0
+     - 0
+     - 4,566
+     - :doc:`route`
+   * - 01:14 trial F2, run F's slice after a second ECO round
+     - slice
+     - GDS
+     - +4.6
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - \-
+     - :doc:`route`
+   * - 01:18 run F, top global route, stopped at the floor
+     - top
+     - global route
+     - -4.5
+     - -4.5
+     - -52.4
+     - 0
+     - \-
+     - 3,529
+     - :doc:`route`
+   * - 01:50 trial topG (run F's top placement, no second CTS slew pass), stopped at the floor
+     - top
+     - global route
+     - +15.1
+     - 0.0
+     - -20.5
+     - 0
+     - \-
      - \-
      - :doc:`route`

@@ -355,6 +355,44 @@ arguments above rule out (such as a reservation or a fill for a slot in the wron
 the whole slice that ``signoff`` tries did not finish within its minute, so these three rest on the
 arguments.
 
+Sign-off runs with the registered cfg_ port
+-------------------------------------------
+
+The slice registers its ``cfg_`` inputs since 9fdea26, which changed the RTL that the draws are made
+from. Before that change the benches passed at both levels in ``signoff run --only lock,design,bench``
+(22:52 UTC on 2026-12-25). Run F, ``make signoff`` from a clean clone of 00cf384 (2026-12-26), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - lines, branches
+     - mutants, all draw
+     - mutants, control draw
+     - survivors
+   * - ``atu_slice`` (report of 01:05 UTC)
+     - twelve runs, 15 of 15 items
+     - 99.5%, 99.6%
+     - 30 of 30 (100%)
+     - 17 of 20 (85%)
+     - 94, 95 and 104, as above
+   * - ``atu_top`` (report of 01:26 UTC, run without a layout)
+     - twelve runs, 16 of 16 items
+     - 99.7%, 99.7%
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 5, 17 and 109
+
+Top survivors 5 and 17 are the kinds described above (a reset value that the first cycle overwrites, and
+a way SRAM's output while it is idle), now at other numbers because the draw is new. Survivor 109 is new
+and has no test yet. It holds the rotation register of ``u_slice2``'s walk request stage
+(``above_q`` in ``atu_slice_pages``) at its reset value, so that the stage always sends the lowest
+queued slot first instead of rotating past the slot it sent last. Every walk is still sent and every
+translation is still right, so only the order and the latency of walks within one slice change, and no
+run checks that order. A test must make one slice hold walks in several slots while a lower slot keeps
+being queued again, and check that a higher slot is not passed over. This is open.
+
 Not covered
 -----------
 

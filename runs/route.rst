@@ -912,3 +912,48 @@ from run F's placement without the slew rounds after the CTS repairs (the slice 
 to global routing at +9.9 ps and -69.8 ps of hold; its hold repair reached +7.3 ps, and the second slew
 repair with its setup repair and reroute took hold to -20.5 ps, so it stopped at the floor too. The
 hold repair now comes after the second slew and setup repairs (36f7f50).
+
+Trial topG
+~~~~~~~~~~
+
+Trial topG is run F's top, built again from run F's placement (3_place.odb of 00:04 UTC) with the flow
+of 36f7f50 (no slew rounds after the CTS repairs at the top, hold repair last at global routing), by
+hand with the flow's scripts on 8 threads. From its routed database on, it read trial F2's slice views,
+so that the top and the slice it was signed off with are the same layout. It ran one ECO round, for
+want of time, and a second round was started beside its sign-off (trial topG2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - slew misses
+     - clock tree, worst pin at SS
+   * - tree (01:24 UTC)
+     - +22.9
+     - +7.3
+     - 106
+     - 45.7 ps, none over 50 ps
+   * - global route (02:14 UTC)
+     - +8.7
+     - +7.8
+     - 35
+     - 210.7 ps, 5 pins over 50 ps
+   * - detailed route (02:47 UTC), 0 violations
+     - -8.1
+     - +4.8
+     - 73
+     - 167.3 ps, 7 pins over 50 ps
+   * - first ECO round (03:17 UTC), 0 violations
+     - +13.7
+     - -11.1
+     - 32
+     - 78.0 ps, 7 pins over 50 ps
+
+Global routing read -69.8 ps of hold at FF before its repairs and +7.8 ps after them, so the new order
+holds. The clock tree's worst pins sit behind ``clknet_2_3_0_core_clk_regs`` again (167.5 ps at SS after
+routing). The ECO's clock step put a repeater at the centre of its three loads and sized or split three
+more nets, which took the worst pin to 78.0 ps; the long wire from the driver to the repeater stays.
+The new clock arrivals came after the ECO's hold step had been judged, so hold ended at -11.1 ps, which a
+second round repairs in the flow.

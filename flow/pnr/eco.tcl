@@ -118,7 +118,7 @@ for {set round 0} {$round < 3} {incr round} {
 # The global router gives clock nets that reach registers the signal layers, and in trial top5 a 17-pin
 # leaf beside the walker's directory read 74 ps at SS after routing against 23 ps after the tree. Such a
 # net's driver goes up to BUFx16f, or it gets a copy that takes half of its loads, or with three loads or
-# fewer a repeater at their centre.
+# fewer a repeater at their centre. The new names carry the round, since each round counts from 1.
 source $pnr_dir/cts/split.tcl
 set clock_slew_target 45
 set strong_buffer BUFx16f_ASAP7_75t_SL
@@ -150,9 +150,9 @@ foreach net [$block getNets] {
   if {[string match BUF* $master] && $master ne $strong_buffer} {
     $driver swapMaster [[ord::get_db] findMaster $strong_buffer]
   } elseif {$loads > 3} {
-    split_driver $net eco_split
+    split_driver $net ${eco_to}_split
   } elseif {![string match clkbuf_*repeat* [$driver getName]]} {
-    repeat_loads $net $strong_buffer eco_repeat
+    repeat_loads $net $strong_buffer ${eco_to}_repeat
   } else {
     continue
   }

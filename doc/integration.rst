@@ -92,24 +92,25 @@ late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register i
      - measured
    * - insertion delay, SS, no derate
      - 595 ps
-     - 248 to 388 ps
+     - 262 to 403 ps
    * - insertion delay, SS, late derate 1.11
      - 660 ps
-     - 431 ps at most (project's clock tree check)
+     - 447 ps at most (project's clock tree check)
    * - insertion delay, SS, early clock derate 0.89
      - 530 ps
      - not measured
    * - insertion delay, FF, no derate
      -
-     - 160 to 300 ps
+     - 165 to 320 ps
    * - skew, every ``core_clk`` register
      - 100 ps
-     - 140 ps (missed)
+     - 108.3 ps at SS and 86.6 ps at FF (missed at SS)
 
-The measured figures come from the report of the top's routed database in the clean-checkout run of
-15:10 UTC on 2026-12-25, which counts the slices' registers through the clock tree paths of their timing
-views. The derated figure is the project's clock tree check on the same build, which times the top flat
-with the four slices.
+The measured figures come from trial topG, run F's top rebuilt with the flow of 36f7f50 and signed off
+with trial F2's slice (2026-12-26, final database of 03:18 UTC after one ECO round). The ranges are the
+flow's report of that database, which counts the slices' registers through the clock tree paths of
+their timing views. The derated figure and the skew are the project's clock tree check on the same
+build, which times the top flat with the four slices.
 
 ``ring_clk`` is asynchronous to ``core_clk``, and its ports have 2.0 ns of a 5.0 ns cycle outside the
 block, so its insertion delay needs no balancing at the chip.

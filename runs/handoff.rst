@@ -3,9 +3,26 @@ Hand-off collection
 
 ``make handoff`` gathers each level's hand-off files into ``build/handoff/LEVEL/`` and writes
 ``MANIFEST.tsv`` beside them. The integration notes list the files under Hand-off views, with the stage
-of the flow that makes each. The target was tried only on run B's build (commit 25913ce, read through
+of the flow that makes each. The target was first tried on run B's build (commit 25913ce, read through
 ``HANDOFF_FROM``), on 2026-12-25 with a checkout of 5e56840 plus the uncommitted hand-off scripts. No
-``make signoff`` has run it yet.
+``make signoff`` has run it yet: run F stopped before the top's views. At 03:31 UTC on 2026-12-26 it
+collected the release databases through ``HANDOFF_FROM``, trial F2's slice and trial topG's top, from a
+clean checkout of 83e53ed (``make handoff-atu_slice HANDOFF_FROM=.../build_F2`` and ``make
+handoff-atu_top HANDOFF_FROM=.../build_topG``)::
+
+   handoff atu_slice: 12 files in build/handoff/atu_slice, commit 83e53ed2ad5c (clean), clock layers FAIL
+   handoff atu_top: 12 files in build/handoff/atu_top, commit 83e53ed2ad5c (clean), clock layers FAIL
+
+   # level	atu_top
+   # commit	83e53ed2ad5cd2610296a92ebacfb4257c72bf05 (clean)
+   # build	/var/cache/rowlock-atu/build_topG
+   # clock layers	FAIL
+   file	bytes	sha256	stage
+   atu_top.gds	145271918	a55dc6b4...	final-atu_top, copied by views-atu_top
+   atu_top.lef	322286	7912015c...	views-atu_top
+
+The clock layer reports give 153.5 um (slice) and 472.5 um (top) of trunk wire below the assigned
+layers, so both go out with a FAIL verdict. The folder holds no graded Liberty model (see the README).
 
 Manifest
 --------

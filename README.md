@@ -49,7 +49,7 @@ A graded Liberty model is not produced. `write_timing_model` leaves every `set_t
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that adds this section, with the slice of trial F2 and the top of trial topG, both built from run F's databases (clean clone of 00cf384) with the flow of 36f7f50 and signed off with signoff 1.6d on 2026-12-26. Its hand-off views were collected by `make handoff` (`runs/handoff.rst`). `.ci/run` passed on e6d9d4f; later commits change the flow's ECO and routing stages and the records. It is **not signed off**. The open rows of `signoff/pending` are:
+Release 1.0 is the repository at the commit that adds this section, with the slice of trial F2 and the top of trial topG, both built from run F's databases (clean clone of 00cf384) with the flow of 36f7f50 and judged by signoff 1.6d on 2026-12-26. Its hand-off views were collected by `make handoff` (`runs/handoff.rst`). `.ci/run` passed on e6d9d4f; later commits change the flow's ECO and routing stages and the records. It is **not signed off**. The open rows of `signoff/pending` are:
 
 - `atu_slice:electrical:slew/*`: 35 pins over 80 ps at SS in trial F2 (run F's slice after a second ECO round, sign-off of 02:18 UTC on 2026-12-26; 26 at TT, 30 at FF), worst place11666/A at 113.4 ps, a BUFx5 on a 29-load net from a BUFx24; run F after one round had 62; the ECO sizes drivers only, and these are behind drivers at their largest
 - `own_clock_layers_atu_slice`: 153.5 um of clock trunk wire below M5 in run F and trial F2 (181.4 um in run C), nearly all on M4 in runs of 1 to 13 um that the detailed router laid inside guides on M5 and M6; neither router here takes a layer range for one net

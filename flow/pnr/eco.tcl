@@ -124,40 +124,44 @@ set clock_slew_target 45
 set strong_buffer BUFx16f_ASAP7_75t_SL
 set splits 0
 set clock_fixes 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  set master [[$driver getMaster] getName]
-  if {![regexp {^(BUF|ICG)} $master] || [$driver isDoNotTouch]} {
-    continue
-  }
-  set worst 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin ne ""} {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+# The second round leaves the clock alone. Its hold step judges new clock nets that have no extracted
+# parasitics yet, and on trial topG2 hold went from -11.1 ps to -33.1 ps at FF after the reroute.
+if {$eco_from eq "5_route"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master] || [$driver isDoNotTouch]} {
+      continue
+    }
+    set worst 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
       }
     }
+    if {$worst <= $clock_slew_target} {
+      continue
+    }
+    if {[string match BUF* $master] && $master ne $strong_buffer} {
+      $driver swapMaster [[ord::get_db] findMaster $strong_buffer]
+    } elseif {$loads > 3} {
+      split_driver $net ${eco_to}_split
+    } elseif {![string match clkbuf_*repeat* [$driver getName]]} {
+      repeat_loads $net $strong_buffer ${eco_to}_repeat
+    } else {
+      continue
+    }
+    incr clock_fixes
+    utl::info FLW 158 [format "Clock net %s: %.1f ps at SS on %d loads, driver %s." [$net getName] $worst $loads $master]
   }
-  if {$worst <= $clock_slew_target} {
-    continue
-  }
-  if {[string match BUF* $master] && $master ne $strong_buffer} {
-    $driver swapMaster [[ord::get_db] findMaster $strong_buffer]
-  } elseif {$loads > 3} {
-    split_driver $net ${eco_to}_split
-  } elseif {![string match clkbuf_*repeat* [$driver getName]]} {
-    repeat_loads $net $strong_buffer ${eco_to}_repeat
-  } else {
-    continue
-  }
-  incr clock_fixes
-  utl::info FLW 158 [format "Clock net %s: %.1f ps at SS on %d loads, driver %s." [$net getName] $worst $loads $master]
 }
 
 # setup by sizing and threshold swap

@@ -388,3 +388,23 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - \-
      - \-
      - :doc:`route`
+   * - 03:18 trial topG, first ECO round, final database
+     - top
+     - GDS
+     - +9.9
+     - 0.0
+     - -11.1
+     - 0
+     - 0
+     - 3,516
+     - :doc:`route`
+   * - 04:00 trial topG2, second ECO round
+     - top
+     - detailed route
+     - +16.1
+     - 0.0
+     - -33.1
+     - 0
+     - 0
+     - \-
+     - :doc:`route`

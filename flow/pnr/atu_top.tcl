@@ -48,4 +48,7 @@ set scan_direction north
 # in such a column had a link of that length, timed at the core period through SI.
 set scan_split band
 set scan_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
-set sync_first_stage {*_sync.stage_q\[0\]\[0\]*}
+# A list, so that the brackets stay escaped when the patterns are read as list elements. Written as a
+# plain string, the pattern matched no synchronizer, and trial topG's ring chain ended on
+# u_ring_node.u_acknowledge_sync.stage_q[0][0], which fails signoff's crossings check.
+set sync_first_stage [list {*_sync.stage_q\[0\]\[0\]*}]

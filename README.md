@@ -29,7 +29,7 @@ The slice's figures come from run F, a `make signoff NUM_THREADS=6` from a clean
 | Hit throughput | 4 translations per cycle | 4 (bench, workload run, run F) |
 | Clock trunk layers | none below M5 (slice) or M6 (top) | missed, 153.5 um in the slice (run F, trial F2) and 472.5 um at the top (trial topG) (own) |
 | Hand-off views for slice and top | built by `make` | `make handoff` collected GDS, LEF, netlist, SPEF, SDC by mode, nominal Liberty at SS, TT and FF, the grade and the clock layer report with a manifest from trials F2 and topG through `HANDOFF_FROM` (`runs/handoff.rst`); no `make signoff` has built them in one run yet, and no graded Liberty model is made |
-| Both levels at the long-life derates | SIGNOFF PASS | not passed; the slice is OPEN on data slew alone (trial F2), and the top is open on hold, data slew and its levels row (trial topG) |
+| Both levels at the long-life derates | SIGNOFF PASS | not passed; the slice is OPEN on data slew alone (trial F2), and the top is open on hold, data slew, crossings (its ring scan chain ends on a synchronizer's first stage) and its levels row (trial topG) |
 
 ## Status
 
@@ -49,15 +49,16 @@ A graded Liberty model is not produced. `write_timing_model` leaves every `set_t
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that adds this section, with the slice of trial F2 and the top of trial topG, both built from run F's databases (clean clone of 00cf384) with the flow of 36f7f50 and judged by signoff 1.6d on 2026-12-26. Its hand-off views were collected by `make handoff` (`runs/handoff.rst`). `.ci/run` passed on e6d9d4f; later commits change the flow's ECO and routing stages and the records. It is **not signed off**. The open rows of `signoff/pending` are:
+Release 1.0 is the repository at the commit that adds this section, with the slice of trial F2 and the top of trial topG, both built from run F's databases (clean clone of 00cf384) with the flow of 36f7f50 and judged by signoff 1.6d on 2026-12-26. Its hand-off views were collected by `make handoff` (`runs/handoff.rst`). `make ci` passed 10 of 10 with an empty HOME on clean clones of e6d9d4f and 92df535; later commits change only the ECO's second round, the top's scan guard pattern and the records. It is **not signed off**. The open rows of `signoff/pending` are:
 
 - `atu_slice:electrical:slew/*`: 35 pins over 80 ps at SS in trial F2 (run F's slice after a second ECO round, sign-off of 02:18 UTC on 2026-12-26; 26 at TT, 30 at FF), worst place11666/A at 113.4 ps, a BUFx5 on a 29-load net from a BUFx24; run F after one round had 62; the ECO sizes drivers only, and these are behind drivers at their largest
 - `own_clock_layers_atu_slice`: 153.5 um of clock trunk wire below M5 in run F and trial F2 (181.4 um in run C), nearly all on M4 in runs of 1 to 13 um that the detailed router laid inside guides on M5 and M6; neither router here takes a layer range for one net
-- `atu_top:slack:hold/func/FF`: -11.1 ps on 2 of 5,874 endpoints in trial topG after one ECO round (sign-off --only of 03:29 UTC on 2026-12-26), u_walker.directory_valid_q[108] to u_walker.directory_valid_q[18]/SI, a scan link; the ECO's clock step repeated the clock net behind these registers after its hold step had been judged, and the second round, which repairs hold again, had not finished
-- `atu_top:slack:hold/shift/FF`: -11.1 ps on 2 of 5,874 endpoints in trial topG after one ECO round (sign-off --only of 03:29 UTC on 2026-12-26), u_walker.directory_valid_q[108] to u_walker.directory_valid_q[18]/SI, a scan link; the ECO's clock step repeated the clock net behind these registers after its hold step had been judged, and the second round, which repairs hold again, had not finished
+- `atu_top:slack:hold/func/FF`: -11.1 ps on 2 of 5,874 endpoints in trial topG after one ECO round (sign-off --only of 03:29 UTC on 2026-12-26), u_walker.directory_valid_q[108] to u_walker.directory_valid_q[18]/SI, a scan link; the ECO's clock step repeated the clock net behind these registers after its hold step had been judged; a second round (trial topG2) changed three more clock nets and ended at -33.1 ps, so the second round now leaves the clock alone
+- `atu_top:slack:hold/shift/FF`: -11.1 ps on 2 of 5,874 endpoints in trial topG after one ECO round (sign-off --only of 03:29 UTC on 2026-12-26), u_walker.directory_valid_q[108] to u_walker.directory_valid_q[18]/SI, a scan link; the ECO's clock step repeated the clock net behind these registers after its hold step had been judged; a second round (trial topG2) changed three more clock nets and ended at -33.1 ps, so the second round now leaves the clock alone
 - `atu_top:electrical:slew/*`: 32 pins over 80 ps at SS (1 at TT and FF) in trial topG after one ECO round, worst wire25524/A at 107.4 ps, the input of a repair's long-wire buffer; trial top5 had 35
 - `own_flat_timing`: the top with four slices timed flat in sta, trial topG with trial F2's slice: setup -26.4 ps at SS on 34 endpoints, paths from the top's slice_rst_n_q[1] into u_slice1's synchronous resets (the cfg reads of trial top5's -64.1 ps are gone with the registered cfg_ inputs), and hold -11.1 ps at FF, the same scan link as the top's own hold row
 - `own_clock_layers_atu_top`: 472.5 um of clock trunk wire below M6 on 50 nets in trial topG (206.0 um of pin access besides; 407.7 um in run B), on M2 to M5; the global router gives a net whose loads are registers the signal layers, and neither router here takes a layer range for one net
+- `atu_top:crossings:synchroniser/*`: trial topG's ring_clk scan chain (chain 8) ends on u_ring_node.u_acknowledge_sync.stage_q[0][0], a synchronizer's first stage, which then feeds scan_out[8] (signoff --release started at 03:37 UTC on 2026-12-26); the stitch's guard pattern matched no synchronizer because it was read as a list, fixed in the flow after that database was built and not yet built with
 - `atu_top:levels`: the slice's own sign-off is not PASS yet (its misses are the atu_slice rows above)
 - `atu_top:drc:rule/M4.W.3`: tool: the top's drc takes as LEF pins only the black boxes placed at the top (fakeram7_256x256, fakeram_256x64) and not the SRAMs inside the slices' GDS, so the M4 enclosures of the slices' SRAM supply-pin vias, 0.096 um tall like the pin stripes they land on, stand alone; with signoff 1.6d on trial top5 all 1,398 markers lie on such vias (2,289 in run B); the slice's own drc, with those pins in place, finds no M4.W.3 marker
 - `own_clock_tree_atu_top`: trial topG with trial F2's slice, after one ECO round: clock slew 78.0 ps at SS on tree pins behind the walker's directory (limit 50), skew 108.3 ps at SS between u_walker.u_arbiter.ready_q[1] and u_ring_core.response_data[19] (limit 100; trial top5 60.4 ps); insertion 402.6 ps, 446.9 ps with the late derate (limit 595)

@@ -74,52 +74,162 @@ proc larger_master {name} {
 # drivers of the data pins over the slew limit, at either corner, each one size up
 # Clock nets are left alone, because the tree is balanced and routed on its own layers.
 set resized 0
-for {set round 0} {$round < 3} {incr round} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
-      continue
+proc size_slew_drivers {label} {
+  global block resized
+  for {set round 0} {$round < 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        set db_net [expr {$net eq "" ? "NULL" : [$block findNet [get_full_name $net]]}]
+      } else {
+        set port [$block findBTerm $name]
+        set db_net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+      }
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver [$db_net getFirstOutput]
+      if {$driver ne "NULL" && [lsearch -exact $drivers [$driver getInst]] < 0} {
+        lappend drivers [$driver getInst]
+      }
     }
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-      set db_net [expr {$net eq "" ? "NULL" : [$block findNet [get_full_name $net]]}]
-    } else {
-      set port [$block findBTerm $name]
-      set db_net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set changed 0
+    foreach inst $drivers {
+      set master [larger_master [[$inst getMaster] getName]]
+      if {$master ne "NULL" && ![$inst isDoNotTouch]} {
+        $inst swapMaster $master
+        incr changed
+      }
     }
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
-      continue
+    incr resized $changed
+    utl::info FLW 153 "Slew round $round ($label): [llength $drivers] drivers, $changed sized up."
+    if {!$changed} {
+      break
     }
-    set driver [$db_net getFirstOutput]
-    if {$driver ne "NULL" && [lsearch -exact $drivers [$driver getInst]] < 0} {
-      lappend drivers [$driver getInst]
-    }
-  }
-  set changed 0
-  foreach inst $drivers {
-    set master [larger_master [[$inst getMaster] getName]]
-    if {$master ne "NULL" && ![$inst isDoNotTouch]} {
-      $inst swapMaster $master
-      incr changed
-    }
-  }
-  incr resized $changed
-  utl::info FLW 153 "Slew round $round: [llength $drivers] drivers, $changed sized up."
-  if {!$changed} {
-    break
   }
 }
+size_slew_drivers before
+
+# data nets still over the limit behind a driver at its largest size
+# Sizing cannot mend these. In trial F2 the slice's 35 misses after two rounds sat on five nets, three of
+# them behind BUFx24 drivers with 13 to 29 loads over about 50 um (wire16681: 29 loads, 113.4 ps at SS). A copy of the driver, on the same inputs, takes the loads of one half of the net, so that each
+# wire is about half as long and no logic stage is added. Flops, macros and cells with more than one
+# output keep their nets.
+source $pnr_dir/cts/split.tcl
+set data_splits 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set split_nets {}
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set db_net [expr {$net eq "" ? "NULL" : [$block findNet [get_full_name $net]]}]
+  if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [lsearch -exact $split_nets $db_net] >= 0} {
+    continue
+  }
+  set output [$db_net getFirstOutput]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set driver [$output getInst]
+  set master [$driver getMaster]
+  set outputs [llength [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]]
+  set loads [llength [lmap iterm [$db_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  if {[larger_master [$master getName]] ne "NULL" || [$master isSequential] || [$master isBlock]
+      || $outputs != 1 || $loads < 4 || [$driver isDoNotTouch]} {
+    continue
+  }
+  lappend split_nets $db_net
+}
+foreach db_net $split_nets {
+  set driver [[$db_net getFirstOutput] getInst]
+  utl::info FLW 159 "Data net [$db_net getName]: driver [$driver getName] ([[$driver getMaster] getName]) copied,\
+    [llength [$db_net getITerms]] pins."
+  split_driver $db_net ${eco_to}_slew net SIGNAL
+  incr data_splits
+}
+utl::info FLW 160 "Slew splits: $data_splits data nets; [timing_summary]."
+
+# weak drivers that sizing cannot mend: hold delay cells and logic cells at their largest size
+# The delay cells (HB1xp67 to HB4xp67) have one weak drive: at SS an HB4xp67 reaches 79 ps at 2.9 fF. In
+# trial topG the top's remaining slews after the ECO were mostly HB4xp67 cells before the bus's stage-1
+# flops and input buffers, 81 to 88 ps over 10 to 13 um (hold38171: 88.0 ps). A BUFx4 beside the driver
+# takes its loads, which adds about 25 ps, more hold and less setup, so only a net whose worst setup
+# slack is over 40 ps gets one. Nets with four loads or more were split above.
+set strong_data_buffer BUFx4_ASAP7_75t_R
+set data_buffers 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set weak_nets {}
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set db_net [expr {$net eq "" ? "NULL" : [$block findNet [get_full_name $net]]}]
+  if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [lsearch -exact $weak_nets $db_net] >= 0
+      || [$db_net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set output [$db_net getFirstOutput]
+  set driver [$output getInst]
+  set master [[$driver getMaster] getName]
+  if {[$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  if {![string match HB*xp67_* $master] && ([larger_master $master] ne "NULL" || [[$driver getMaster] isSequential])} {
+    continue
+  }
+  set out_pin [get_pins -quiet [$driver getName]/[[$output getMTerm] getName]]
+  if {[catch {get_property $out_pin slack_max} slack] || $slack eq "" || $slack <= 40} {
+    continue
+  }
+  lappend weak_nets $db_net
+}
+foreach db_net $weak_nets {
+  set driver [[$db_net getFirstOutput] getInst]
+  set loads [lmap iterm [$db_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $strong_data_buffer] \
+    ${eco_to}_slew_buffer[incr data_buffers]]
+  set buffer_net [odb::dbNet_create $block net_${eco_to}_slew_buffer$data_buffers]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $db_net
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 161 "Data net [$db_net getName]: a $strong_data_buffer after [$driver getName]\
+    ([[$driver getMaster] getName]) takes its [llength $loads] loads."
+}
+utl::info FLW 162 "Slew buffers: $data_buffers; [timing_summary]."
 
 # clock nets over the clock slew target at SS
 # The global router gives clock nets that reach registers the signal layers, and in trial top5 a 17-pin
 # leaf beside the walker's directory read 74 ps at SS after routing against 23 ps after the tree. Such a
 # net's driver goes up to BUFx16f, or it gets a copy that takes half of its loads, or with three loads or
 # fewer a repeater at their centre. The new names carry the round, since each round counts from 1.
-source $pnr_dir/cts/split.tcl
 set clock_slew_target 45
 set strong_buffer BUFx16f_ASAP7_75t_SL
 set splits 0
@@ -171,6 +281,10 @@ set eco_setup_margin [expr {max($setup_margin, 5)}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal -max_utilization $max_utilization
 utl::info FLW 154 "After sizing: [timing_summary]."
+# The setup sizing loads the nets before the cells that it sizes up (in trial ecoT, 12 slews to 31), so
+# the slew sizing runs again.
+size_slew_drivers after
+utl::info FLW 163 "After slew sizing again: [timing_summary]."
 
 # hold by delay cells, on the few endpoints that the route and the sizing left under the margin
 # In trial top5 a scan link read -0.66 ps at FF after routing and -1.2 ps after the sizing, and the
@@ -274,6 +388,8 @@ close $stream
 set report [open $build_dir/${eco_to}.rpt a]
 puts $report [format "%-48s %s" "routing violations" $violations]
 puts $report [format "%-48s %s" "drivers sized up for slew" $resized]
+puts $report [format "%-48s %s" "data nets split for slew" $data_splits]
+puts $report [format "%-48s %s" "buffers after weak drivers for slew" $data_buffers]
 puts $report [format "%-48s %s" "cells added for hold" $hold_cells]
 puts $report [format "%-48s %s" "clock nets with a larger or a copied driver" $clock_fixes]
 puts $report [format "%-48s %s" "nets on changed cells, routed again" $changed]

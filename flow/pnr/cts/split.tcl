@@ -44,10 +44,11 @@ proc location_groups {points groups} {
   list $members $centres
 }
 
-# A copy of a clock net's driver, with the same inputs, takes the loads of one of two location groups.
-# Each driver stands in the middle of its group. ::splits numbers the copies, and tag names them.
+# A copy of a net's driver, with the same inputs, takes the loads of one of two location groups. Each
+# driver stands in the middle of its group. ::splits numbers the copies, and tag names them. Clock nets
+# by default; the routed ECO also splits data nets whose driver is at its largest size.
 set splits 0
-proc split_driver {net tag} {
+proc split_driver {net tag {net_prefix clknet} {sig_type CLOCK}} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
   set output [[[$net getFirstOutput] getMTerm] getName]
@@ -59,8 +60,8 @@ proc split_driver {net tag} {
       [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
     }
   }
-  set copy_net [odb::dbNet_create $block clknet_${tag}_$::splits]
-  $copy_net setSigType CLOCK
+  set copy_net [odb::dbNet_create $block ${net_prefix}_${tag}_$::splits]
+  $copy_net setSigType $sig_type
   [$copy findITerm $output] connect $copy_net
   foreach index [lindex $members 1] {
     set iterm [lindex $loads $index]

@@ -263,6 +263,9 @@ A request that misses is parked and leaves when its fill has arrived and every o
 has left. Requests of other flows keep passing. ``rq_ready`` drops only when the 32-entry miss queue of the
 slice could not take every request still in flight plus the next one.
 
+A slice sends the walks of its page slots round robin, starting after the slot that it sent last, so a
+slot whose walk is queued is passed over by each other slot at most once.
+
 Translations and table changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -94,7 +94,8 @@ about 11 seconds for all twelve.
    * - ``+test=stride``
      - One flow strides over 48 new pages at full rate. Then 16 flows take every slot, and a flow parks
        slotless with 16 more misses to those pages behind it, while the other lanes load the walker. Then
-       every lane strides.
+       every lane strides. Last, on every lane, a miss in the last free page slot must leave while seven
+       misses of other flows keep walking (``walk_order``, below).
      - R1
      - 0.3
    * - ``+test=queue``
@@ -385,13 +386,30 @@ from. Before that change the benches passed at both levels in ``signoff run --on
      - 5, 17 and 109
 
 Top survivors 5 and 17 are the kinds described above (a reset value that the first cycle overwrites, and
-a way SRAM's output while it is idle), now at other numbers because the draw is new. Survivor 109 is new
-and has no test yet. It holds the rotation register of ``u_slice2``'s walk request stage
-(``above_q`` in ``atu_slice_pages``) at its reset value, so that the stage always sends the lowest
-queued slot first instead of rotating past the slot it sent last. Every walk is still sent and every
-translation is still right, so only the order and the latency of walks within one slice change, and no
-run checks that order. A test must make one slice hold walks in several slots while a lower slot keeps
-being queued again, and check that a higher slot is not passed over. This is open.
+a way SRAM's output while it is idle), now at other numbers because the draw is new. Survivor 109 is new.
+It holds the rotation register of ``u_slice2``'s walk request stage (``above_q`` in ``atu_slice_pages``)
+at its reset value, so that the stage always sends the lowest queued slot first instead of rotating past
+the slot it sent last. Every walk is still sent and every translation is still right, so only the order
+and the latency of walks within one slice change, and no run checked that order. A test must make one
+slice hold walks in several slots while a lower slot keeps being queued again, and check that a higher
+slot is not passed over.
+
+Run ``stride`` now ends with such a test (``walk_order``), on all four lanes at once and in three rounds.
+Each idle slice gets seven misses of other flows to new unmapped pages and then the watched miss, which
+takes the last free page slot. A new competing miss is sent for each one that leaves with PAGE_FAULT, so
+the lower slots keep walking until the watched miss of every lane has left. The watched miss, and every
+other request of the phase, must leave within 1,000 cycles. The check rests on two rules of
+:doc:`interface` (Ordering and latency): every accepted request leaves, and a slice sends the walks of its
+page slots round robin, so no slot is passed over while the others keep walking. The sentence on the walk
+order was added to the interface with this test, and it describes the rotation that the RTL already had.
+The limit is not a specified latency. In the
+top's bench run of 05:52 UTC on 2026-12-26 (``signoff run --only bench`` on 46a9cf8 with this test, 16
+of 16 items) the watched misses left after 40 to 43 cycles, and run ``stride`` took 0.36 s. A scratch
+copy of the RTL, built outside the repository at 05:51 UTC with the update of ``above_q`` removed in
+``u_slice2`` alone, failed run ``stride`` with six errors. In each round lane 2's watched miss was still
+waiting after 993 cycles while 245 or 246 competing misses had walked and left, and the eleven other runs
+passed on that copy. A slice that reorders walks without passing a slot over for as long as the others
+keep walking would still pass. The mutants check has not been run with this test yet.
 
 Not covered
 -----------

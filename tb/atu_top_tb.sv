@@ -1816,6 +1816,78 @@ module atu_top_tb;
   // ---------------------------------------------------------------------------------------------
   // stride: one flow strides over more new pages than there are page slots
 
+  // Walk order. Seven competing misses of other flows are kept in the slice, a new one for each one that
+  // leaves. They go to new unmapped pages, so each one walks, ends in PAGE_FAULT and frees its slot as it
+  // leaves.
+  localparam int WALK_ORDER_LIMIT = 1000;
+  localparam int WALK_ORDER_MISSES = 7;
+
+  logic [9:0] competing_page [4];
+  int         walk_wait_max [4];
+
+  function automatic stimulus_t competing_item(int lane);
+    logic [35:0] vpn;
+    vpn = {region ^ 26'h2AAAAAA, competing_page[lane]};
+    competing_page[lane]++;
+    return item(make_request(lane, flow_of(lane, 20 + competing_page[lane] % 16), vpn, KEY_GOOD, 4'($urandom)), 0);
+  endfunction
+
+  // The slice starts idle, so the watched miss takes the last free page slot. The competing misses go on
+  // until every lane's watched miss has left, because a slice that passes a slot over only while others are
+  // queued lets it out as soon as the traffic stops. The design needs about 45 cycles here. The limit is far
+  // above that on purpose, since the check is that the round robin passes no slot over, not a latency.
+  task automatic walk_order(ref logic [35:0] pages[$], input int round);
+    longint base [4];
+    longint sent [4];
+    int     waited;
+    bit     open;
+    for (int l = 0; l < 4; l++) begin
+      latency_bound[l] = WALK_ORDER_LIMIT;
+      base[l] = delivered_count[l];
+      repeat (WALK_ORDER_MISSES) begin
+        stimulus[l].push_back(competing_item(l));
+      end
+      stimulus[l].push_back(watched(make_request(l, flow_of(l, 19), pages[4 * round + l], KEY_GOOD,
+                                                 4'($urandom)), l));
+      sent[l] = WALK_ORDER_MISSES + 1;
+    end
+
+    // one competing miss in for each one out
+    waited = 0;
+    open = 1'b1;
+    while (open && waited < WALK_ORDER_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+      open = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        while (sent[l] - (delivered_count[l] - base[l]) < WALK_ORDER_MISSES + (watch_edge[l] < 0)) begin
+          stimulus[l].push_back(competing_item(l));
+          sent[l]++;
+        end
+        if (watch_edge[l] < 0) begin
+          open = 1'b1;
+        end
+      end
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      int wait_cycles;
+      wait_cycles = int'((watch_edge[l] < 0 ? edge_count : watch_edge[l]) - watch_accept_edge[l] + 1);
+      if (wait_cycles > walk_wait_max[l]) begin
+        walk_wait_max[l] = wait_cycles;
+      end
+      if (watch_edge[l] < 0) begin
+        fail($sformatf("lane %0d: miss to VPN %09h accepted at edge %0d still waits after %0d cycles, while %0d %s",
+                       l, pages[4 * round + l], watch_accept_edge[l], wait_cycles, delivered_count[l] - base[l],
+                       "misses of other flows walked and left"));
+      end
+    end
+    drain(2000);
+    for (int l = 0; l < 4; l++) begin
+      latency_bound[l] = 0;
+    end
+  endtask
+
   task automatic test_stride();
     logic [35:0] mapped[$];
     logic [35:0] strided[$];
@@ -1874,6 +1946,20 @@ module atu_top_tb;
     for (int l = 0; l < 4; l++) begin
       $display("lane %0d: at most %0d requests outstanding, longest wait %0d cycles", l, outstanding_max[l],
                wait_max[l]);
+    end
+
+    // on every lane, misses of other flows keep walking while one miss holds the last free page slot
+    invalidate_all();
+    wait_edges(100);
+    for (int l = 0; l < 4; l++) begin
+      competing_page[l] = '0;
+      walk_wait_max[l] = 0;
+    end
+    for (int round = 0; round < 3; round++) begin
+      walk_order(mapped, round);
+    end
+    for (int l = 0; l < 4; l++) begin
+      $display("lane %0d: longest wait of a miss beside seven walking misses %0d cycles", l, walk_wait_max[l]);
     end
   endtask
 

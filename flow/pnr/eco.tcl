@@ -163,7 +163,7 @@ foreach db_net $split_nets {
   split_driver $db_net ${eco_to}_slew net SIGNAL
   incr data_splits
 }
-utl::info FLW 160 "Slew splits: $data_splits data nets; [timing_summary]."
+utl::info FLW 164 "Slew splits: $data_splits data nets; [timing_summary]."
 
 # weak drivers that sizing cannot mend: hold delay cells and logic cells at their largest size
 # The delay cells (HB1xp67 to HB4xp67) have one weak drive: at SS an HB4xp67 reaches 79 ps at 2.9 fF. In
@@ -171,16 +171,45 @@ utl::info FLW 160 "Slew splits: $data_splits data nets; [timing_summary]."
 # flops and input buffers, 81 to 88 ps over 10 to 13 um (hold38171: 88.0 ps). A BUFx4 beside the driver
 # takes its loads, which adds about 25 ps, more hold and less setup, so only a net whose worst setup
 # slack is over 40 ps gets one. Nets with four loads or more were split above.
+# Flops count too, since the scan flops are barred from sizing. Their nets and the delay cells' are taken
+# from 72 ps, because the reroute of the ECO's own changes took two of the delay cells' nets in trial
+# ecoU from under 80 ps to 80.8 ps.
 set strong_data_buffer BUFx4_ASAP7_75t_R
+set weak_slew_ps 72
 set data_buffers 0
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set text [sta::redirect_string_end]
-set weak_nets {}
+set weak_pins {}
 foreach line [split $text "\n"] {
-  if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
+  if {[regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
+    lappend weak_pins $name
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match HB*xp67_* [$master getName]] && !([$master isSequential] && ![$master isBlock])} {
     continue
   }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set name [[$load getInst] getName]/[[$load getMTerm] getName]
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [get_property $pin slew_max] > $weak_slew_ps} {
+        lappend weak_pins $name
+        break
+      }
+    }
+  }
+}
+set weak_nets {}
+foreach name $weak_pins {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     continue
@@ -197,7 +226,7 @@ foreach line [split $text "\n"] {
   if {[$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
     continue
   }
-  if {![string match HB*xp67_* $master] && ([larger_master $master] ne "NULL" || [[$driver getMaster] isSequential])} {
+  if {![string match HB*xp67_* $master] && [larger_master $master] ne "NULL"} {
     continue
   }
   set out_pin [get_pins -quiet [$driver getName]/[[$output getMTerm] getName]]
@@ -209,9 +238,10 @@ foreach line [split $text "\n"] {
 foreach db_net $weak_nets {
   set driver [[$db_net getFirstOutput] getInst]
   set loads [lmap iterm [$db_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  # A Verilog name cannot start with a digit, and the stage names do.
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $strong_data_buffer] \
-    ${eco_to}_slew_buffer[incr data_buffers]]
-  set buffer_net [odb::dbNet_create $block net_${eco_to}_slew_buffer$data_buffers]
+    slew_buffer_${eco_to}_[incr data_buffers]]
+  set buffer_net [odb::dbNet_create $block net_slew_buffer_${eco_to}_$data_buffers]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $buffer_net
@@ -220,10 +250,10 @@ foreach db_net $weak_nets {
   [$buffer findITerm Y] connect $buffer_net
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 161 "Data net [$db_net getName]: a $strong_data_buffer after [$driver getName]\
+  utl::info FLW 165 "Data net [$db_net getName]: a $strong_data_buffer after [$driver getName]\
     ([[$driver getMaster] getName]) takes its [llength $loads] loads."
 }
-utl::info FLW 162 "Slew buffers: $data_buffers; [timing_summary]."
+utl::info FLW 166 "Slew buffers: $data_buffers; [timing_summary]."
 
 # clock nets over the clock slew target at SS
 # The global router gives clock nets that reach registers the signal layers, and in trial top5 a 17-pin
@@ -284,7 +314,7 @@ utl::info FLW 154 "After sizing: [timing_summary]."
 # The setup sizing loads the nets before the cells that it sizes up (in trial ecoT, 12 slews to 31), so
 # the slew sizing runs again.
 size_slew_drivers after
-utl::info FLW 163 "After slew sizing again: [timing_summary]."
+utl::info FLW 167 "After slew sizing again: [timing_summary]."
 
 # hold by delay cells, on the few endpoints that the route and the sizing left under the margin
 # In trial top5 a scan link read -0.66 ps at FF after routing and -1.2 ps after the sizing, and the

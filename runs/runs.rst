@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest last. Setup figures are at SS with the long-life
 derates and 30 ps of uncertainty; hold is at FF. Area is standard-cell area without taps and fill. A dash
-means that the stage did not produce the figure. Times are UTC from 2026-12-24 to 2026-12-26 (runs E and F and their trials start on the evening of 2026-12-25 and end after midnight).
+means that the stage did not produce the figure. Times are UTC from 2026-12-24 to 2026-12-26 (runs E and F and their trials start on the evening of 2026-12-25 and end after midnight; runs H and I are on the morning of 2026-12-26).
 
 .. list-table::
    :header-rows: 1
@@ -407,4 +407,54 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - 0
      - 0
      - \-
+     - :doc:`route`
+   * - 05:35 trial ecoT, F2's slice, a third ECO round (split only) under the new reset budget
+     - slice
+     - GDS
+     - -9.5
+     - -35.3
+     - +5.0
+     - 0
+     - 0
+     - 4,569
+     - :doc:`route`
+   * - 05:59 trial ecoU, topG's second ECO round with the new slew steps
+     - top
+     - GDS
+     - +14.4
+     - 0.0
+     - +4.6
+     - 0
+     - 0
+     - 3,517
+     - :doc:`route`
+   * - 06:29 run H (46a9cf8), slice after two ECO rounds
+     - slice
+     - GDS
+     - +4.9
+     - 0.0
+     - +4.9
+     - 0
+     - 0
+     - 4,573
+     - :doc:`route`
+   * - 06:56 trial ecoU, third round
+     - top
+     - GDS
+     - +15.0
+     - 0.0
+     - +4.8
+     - 0
+     - 0
+     - \-
+     - :doc:`route`
+   * - 07:17 run I (78ab089, resumed from run H's build), slice after two ECO rounds
+     - slice
+     - GDS
+     - +5.0
+     - 0.0
+     - +4.8
+     - 0
+     - 0
+     - 4,573
      - :doc:`route`

@@ -385,6 +385,11 @@ from. Before that change the benches passed at both levels in ``signoff run --on
      - 19 of 20 (95%)
      - 5, 17 and 109
 
+Run I (2026-12-26, ``make signoff`` on a clone of 78ab089, slice sign-off ended 07:36 UTC) gave the
+slice the same figures: twelve runs with 15 of 15 items, 99.5% of lines and 99.6% of branches, 30 of 30
+mutants of the whole draw and 17 of 20 of the control draw with survivors 94, 95 and 104. Its bench
+already carries ``walk_order`` (below).
+
 Top survivors 5 and 17 are the kinds described above (a reset value that the first cycle overwrites, and
 a way SRAM's output while it is idle), now at other numbers because the draw is new. Survivor 109 is new.
 It holds the rotation register of ``u_slice2``'s walk request stage (``above_q`` in ``atu_slice_pages``)

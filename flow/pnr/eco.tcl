@@ -209,6 +209,7 @@ foreach inst [$block getInsts] {
   }
 }
 set weak_nets {}
+set near_nets {}
 foreach name $weak_pins {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -217,6 +218,7 @@ foreach name $weak_pins {
   set net [get_nets -quiet -of_objects $pin]
   set db_net [expr {$net eq "" ? "NULL" : [$block findNet [get_full_name $net]]}]
   if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [lsearch -exact $weak_nets $db_net] >= 0
+      || [lsearch -exact $near_nets $db_net] >= 0
       || [$db_net getFirstOutput] eq "NULL"} {
     continue
   }
@@ -230,10 +232,27 @@ foreach name $weak_pins {
     continue
   }
   set out_pin [get_pins -quiet [$driver getName]/[[$output getMTerm] getName]]
-  if {[catch {get_property $out_pin slack_max} slack] || $slack eq "" || $slack <= 40} {
+  if {[catch {get_property $out_pin slack_max} slack] || $slack eq ""} {
     continue
   }
-  lappend weak_nets $db_net
+  set loads [lmap iterm [$db_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {$slack > 40} {
+    lappend weak_nets $db_net
+  } elseif {[string match HB*xp67_* $master] && [llength $loads] == 1} {
+    lappend near_nets $db_net
+  }
+}
+
+# A delay cell on a path without the setup slack for a buffer moves beside its one load, so that its
+# input wire, driven by the stronger cell before it, is the long one. In trial ecoU such paths had 15 to
+# 23 ps of setup slack.
+set moved_delay_cells 0
+foreach db_net $near_nets {
+  set driver [[$db_net getFirstOutput] getInst]
+  set load [lindex [lmap iterm [$db_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  $driver setLocation {*}[[$load getInst] getLocation]
+  incr moved_delay_cells
+  utl::info FLW 168 "Data net [$db_net getName]: delay cell [$driver getName] moved beside [[$load getInst] getName]."
 }
 foreach db_net $weak_nets {
   set driver [[$db_net getFirstOutput] getInst]
@@ -420,6 +439,7 @@ puts $report [format "%-48s %s" "routing violations" $violations]
 puts $report [format "%-48s %s" "drivers sized up for slew" $resized]
 puts $report [format "%-48s %s" "data nets split for slew" $data_splits]
 puts $report [format "%-48s %s" "buffers after weak drivers for slew" $data_buffers]
+puts $report [format "%-48s %s" "delay cells moved beside their load for slew" $moved_delay_cells]
 puts $report [format "%-48s %s" "cells added for hold" $hold_cells]
 puts $report [format "%-48s %s" "clock nets with a larger or a copied driver" $clock_fixes]
 puts $report [format "%-48s %s" "nets on changed cells, routed again" $changed]

@@ -458,3 +458,13 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - 0
      - 4,573
      - :doc:`route`
+   * - 08:22 trial ecoU, fourth round, delay cells moved beside their load
+     - top
+     - GDS
+     - +15.2
+     - 0.0
+     - +4.8
+     - 0
+     - 0
+     - \-
+     - :doc:`route`

@@ -26,9 +26,9 @@ if {![info exists ::scan_en_free]} {
 # rst_n comes from the top's reset flop for this slice, placed beside the pin, through one inverter. That
 # flop is clocked later than the slice's registers: in the flat timing of trial topG (run F's top, 2026-12-26)
 # it was clocked 163 ps after them at SS, and its clock to output and the inverter took 94 ps, so the pin
-# settles 257 ps after the slice's mean arrival (270 ps with margin). The earliest change is that flop's
-# clock to output at FF, 29 ps or more, and the top's later clock only adds to it (30 ps). With a 150 ps and
-# 0 ps budget the slice closed behind a 115 ps hold cell at the pin, and flat setup missed by 26.4 ps.
+# settles 257 ps after the slice's mean arrival (270 ps with margin). At FF the order turns round: in run I
+# the flop was clocked 80 ps before u_slice1's registers, so the earliest change comes before their mean
+# arrival, and a 30 ps early budget left flat hold at -7.8 ps. The early budget stays at 0 ps.
 # Outputs that drive the top's long wires see about 80 um of wire before its first buffer (15 fF).
 
 # drivers and loads
@@ -63,7 +63,7 @@ set_output_delay -min 0 {*}$core [get_ports {wk_valid wk_vpn* wk_slot* cfg_done 
 
 # reset
 set_input_delay -max 270 {*}$core [get_ports rst_n]
-set_input_delay -min 30 {*}$core [get_ports rst_n]
+set_input_delay -min 0 {*}$core [get_ports rst_n]
 
 # scan chains, quiet in this mode
 set_input_delay -max 377 {*}$core [get_ports scan_in*]

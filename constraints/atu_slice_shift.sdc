@@ -29,6 +29,3 @@ set_input_delay -max 4000 {*}$core $inputs
 set_input_delay -min 0 {*}$core $inputs
 set_output_delay -max 4000 {*}$core $outputs
 set_output_delay -min 0 {*}$core $outputs
-# rst_n comes from a top register in this mode too, so its earliest change is that register's clock to
-# output at FF, as in the functional mode.
-set_input_delay -min 30 {*}$core [get_ports rst_n]

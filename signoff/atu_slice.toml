@@ -45,12 +45,11 @@ modes = ["func"]
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]
 
-# rst_n settles 257 ps after the mean arrival in the flat timing of trial topG, and its earliest change
-# is the top register's clock to output at FF (constraints/atu_slice_func.sdc).
+# rst_n settles 257 ps after the mean arrival in the flat timing of trial topG (constraints/atu_slice_func.sdc).
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.030, 0.270]
+input_ns = [0.0, 0.270]
 
 # scan ports are quiet in the functional mode
 [[timing.port]]
@@ -58,12 +57,6 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
-
-# rst_n comes from a top register in shift too, so its earliest change is the same 30 ps.
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.030, 4.0]
 
 [[timing.port]]
 name = "*"

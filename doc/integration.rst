@@ -92,28 +92,57 @@ late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register i
      - measured
    * - insertion delay, SS, no derate
      - 595 ps
-     - 262 to 403 ps
+     - 282 to 412 ps
    * - insertion delay, SS, late derate 1.11
      - 660 ps
-     - 447 ps at most (project's clock tree check)
+     - 459 ps at most (project's clock tree check)
    * - insertion delay, SS, early clock derate 0.89
      - 530 ps
      - not measured
    * - insertion delay, FF, no derate
      -
-     - 165 to 320 ps
+     - 193 to 361 ps
    * - skew, every ``core_clk`` register
      - 100 ps
-     - 108.3 ps at SS and 86.6 ps at FF (missed at SS)
+     - 105.2 ps at SS and 75.0 ps at FF (missed at SS)
 
-The measured figures come from trial topG, run F's top rebuilt with the flow of 36f7f50 and signed off
-with trial F2's slice (2026-12-26, final database of 03:18 UTC after one ECO round). The ranges are the
+The measured figures come from run I (``make signoff`` on a clone of 78ab089, 2026-12-26, the top's final
+database of 08:46 UTC after two ECO rounds). The ranges are the
 flow's report of that database, which counts the slices' registers through the clock tree paths of
 their timing views. The derated figure and the skew are the project's clock tree check on the same
-build, which times the top flat with the four slices.
+build, which times the top flat with the four slices. The latest register at SS is ``u_slice1/wk_vpn[0]``,
+one of the slice's nine walk-port registers, which also miss the slice's port skew limit.
 
 ``ring_clk`` is asynchronous to ``core_clk``, and its ports have 2.0 ns of a 5.0 ns cycle outside the
 block, so its insertion delay needs no balancing at the chip.
+
+Power
+-----
+
+The block has one VDD and one VSS net. Its power pins are the M9 straps of its mesh, 2.0 um wide at
+7.143 um per rail, so that a strap of each rail lies under every bump of a 50 um grid. The chip's bumps
+land on them directly. Inside, M8 and M7 take the current down to the slices' M6 supply pins and the
+column's M5 and M6 straps (:doc:`plan`, section Power grid).
+
+The static IR limit of 3% per rail is shared between the levels, and the chip must keep its own drop
+outside the block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured (run I, signoff's ir check)
+   * - slice, M6 pins to every cell and SRAM
+     - 0.8% (5.0 mV)
+     - 0.57% on VDD, 0.45% on VSS
+   * - top, bumps to the slices' pins and the column's cells
+     - 2.2% (13.9 mV)
+     - 1.75% on VDD, 1.58% on VSS
+
+Both figures are estimates. The SRAM views are typical only, and the analysis takes their power from the
+figures of the requirements (16 mW of SRAM power in each slice, 24 mW in the column). Power on the
+sustained workload at TT is 53.6 mW a slice and 260.5 mW for the whole block (run I).
 
 Register ring
 -------------

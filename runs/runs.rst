@@ -468,3 +468,13 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - 0
      - \-
      - :doc:`route`
+   * - 08:46 run I, top after two ECO rounds
+     - top
+     - GDS
+     - +15.5
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 3,513
+     - :doc:`route`

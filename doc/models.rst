@@ -228,7 +228,9 @@ from Debian's package) and gave the same states and rules fired in each run, in 
 Generating and compiling the four verifiers took a further 80 s, so the whole target took 5 minutes 35
 seconds. It was run once more from a clean clone of 9222026 at 23:06 UTC on 2026-12-25, the commit that
 registers the slice's ``cfg_`` inputs, which the models leave out. Every run again ended with "No error
-found" and the same states and rules fired, in 24, 3, 84 and 37 s, and the target took 3 minutes.
+found" and the same states and rules fired, in 24, 3, 84 and 37 s, and the target took 3 minutes. The
+last run was from a clean clone of 81f9c5e at 09:35 UTC on 2026-12-26, for the release: the same states
+and rules fired again, in 25, 4, 88 and 41 s, every run ending with "No error found", in 3 minutes.
 
 To see that a run is not passing for want of cases, we checked once, with a throwaway invariant for
 each, that the pipeline model reaches a displaced request, a relookup in S3, a forced op, a stale slot,

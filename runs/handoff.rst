@@ -24,6 +24,11 @@ handoff-atu_top HANDOFF_FROM=.../build_topG``)::
 The clock layer reports give 153.5 um (slice) and 472.5 um (top) of trunk wire below the assigned
 layers, so both go out with a FAIL verdict. The folder holds no graded Liberty model (see the README).
 
+Run I (``make signoff`` on a clone of 78ab089, 2026-12-26) is the first ``make signoff`` that ran the
+target itself, at 08:50 UTC once both levels had their views. It collected 12 files a level from the
+run's own build, with the commit 78ab089 (clean) in each manifest, and both clock layer reports FAIL
+(128.2 um in the slice, 432.9 um at the top).
+
 Manifest
 --------
 

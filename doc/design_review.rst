@@ -10,7 +10,8 @@ with ``PAGES`` = 8, in the sign-off bench runs of 05:14 (slice) and 05:15 UTC (t
 again in the full sign-off of both levels in ``make signoff`` from a clean checkout of c1fef00 (reports
 of 13:05 and 13:41 UTC, in the run records under Clock tree, routing and sign-off, section Sign-off from
 clean checkouts), and in run F from a clean clone of 00cf384 on 2026-12-26 (reports of 01:05 and 01:26
-UTC), after the slice's ``cfg_`` inputs were registered. Both models pass in ``make model``. The bench sees only the ports, and a cover marked
+UTC), after the slice's ``cfg_`` inputs were registered, and in run I (``make signoff`` on a clone of
+78ab089, slice and top sign-off reports of 07:36 and 09:22 UTC on 2026-12-26). Both models pass in ``make model``. The bench sees only the ports, and a cover marked
 indirect is a run that reaches its case only by chance. Signoff's coverage check, run at 04:04 UTC on the eleven runs
 before ``cases`` was added, measured 99.5% of lines and 99.6% of branches in the slice and 99.6% and
 99.7% at the top, and the mutant draws of 05:41 UTC with all twelve runs caught 29 of 30 (slice) and 26
@@ -133,7 +134,8 @@ First review
        ``signoff`` with the delays counted from the registers' mean arrival, and so do clocks. The top's
        sdc and clocks checks and the flat timing of the top with four slices are in the run records
        under Closing changes of the night. The flat check found the top-to-slice ``cfg_`` reads 64.1 ps
-       short in trial top5, which led to the registered ``cfg_`` inputs.
+       short in trial top5, which led to the registered ``cfg_`` inputs. In run I the top's port skew is
+       43.6 ps and passes, while the slice's is 69.3 ps on its nine ``wk_`` registers (open).
    * - R10
      - The S3 budget of (943 - 30 - 25) / 1.11 = 800 ps assumed that launch and capture clocks arrive
        together. About 30 ps of local skew and 33 ps of clock derate on the unshared tree leave about
@@ -144,7 +146,8 @@ First review
      - Placement run, 02:38 UTC, of the slice (in *Runs*). Setup slack at SS is +1.4 ps after
        placement and -41.7 ps after a trial global route. After detailed routing, run F's slice read
        -7.9 ps after one ECO round (u_queue.pick_index_q to candidate_valid_q, an S3 path), and trial F2,
-       with a second round, passed ``signoff``'s slack check at +4.6 ps. The worst S3 paths are in
+       with a second round, passed ``signoff``'s slack check at +4.6 ps, and run I's slice at +5.0 ps
+       (``u_queue.left_index_q[4]`` to ``candidate_index_q[1]``). The worst S3 paths are in
        that run's timing reports, not in this document.
    * - R11
      - From the sender's launch edge to the ALU's capture edge, S0 to S4 take 6 cycles, not 4. No cycle

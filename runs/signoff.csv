@@ -17,18 +17,18 @@ atu_slice,timed_endpoints,19976
 atu_slice,wire_length_um,237065
 atu_top,bench_hit_latency_cycles,6
 atu_top,bench_translations_per_cycle,4
-atu_top,bench_workload_window_end_ns,6586.2
-atu_top,bench_workload_window_start_ns,4794.5
-atu_top,cell_area_um2,3416.65
-atu_top,core_area_um2,85445.6
-atu_top,die_area_um2,86739.5
+atu_top,bench_workload_window_end_ns,6672
+atu_top,bench_workload_window_start_ns,4880.3
+atu_top,cell_area_um2,3513.09
+atu_top,core_area_um2,81383.7
+atu_top,die_area_um2,82646.6
 atu_top,excepted_endpoints,356
 atu_top,exceptions,14
-atu_top,hold_slack_ns,0.003386
+atu_top,hold_slack_ns,0.004722
 atu_top,max_delays_ns,0.943
 atu_top,period_ns,0.943
-atu_top,power_mw,264.214
-atu_top,setup_slack_ns,-0.007928
+atu_top,power_mw,260.513
+atu_top,setup_slack_ns,0.016642
 atu_top,synth_cells,8951
-atu_top,timed_endpoints,13798
-atu_top,wire_length_um,513106
+atu_top,timed_endpoints,13816
+atu_top,wire_length_um,537392

@@ -73,18 +73,26 @@ proc larger_master {name} {
 
 # drivers of the data pins over the slew limit, at either corner, each one size up
 # Clock nets are left alone, because the tree is balanced and routed on its own layers.
+# pins over the slew limit, at either corner
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 set resized 0
 proc size_slew_drivers {label} {
   global block resized
   for {set round 0} {$round < 3} {incr round} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
     set drivers {}
-    foreach line [split $text "\n"] {
-      if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
-        continue
-      }
+    foreach name [slew_violators] {
       set pin [get_pins -quiet $name]
       if {$pin ne ""} {
         set net [get_nets -quiet -of_objects $pin]
@@ -125,14 +133,8 @@ size_slew_drivers before
 # output keep their nets.
 source $pnr_dir/cts/split.tcl
 set data_splits 0
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
 set split_nets {}
-foreach line [split $text "\n"] {
-  if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
-    continue
-  }
+foreach name [slew_violators] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     continue
@@ -177,15 +179,7 @@ utl::info FLW 164 "Slew splits: $data_splits data nets; [timing_summary]."
 set strong_data_buffer BUFx4_ASAP7_75t_R
 set weak_slew_ps 72
 set data_buffers 0
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
-set weak_pins {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
-    lappend weak_pins $name
-  }
-}
+set weak_pins [slew_violators]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match HB*xp67_* [$master getName]] && !([$master isSequential] && ![$master isBlock])} {

@@ -388,7 +388,10 @@ from. Before that change the benches passed at both levels in ``signoff run --on
 Run I (2026-12-26, ``make signoff`` on a clone of 78ab089, slice sign-off ended 07:36 UTC) gave the
 slice the same figures: twelve runs with 15 of 15 items, 99.5% of lines and 99.6% of branches, 30 of 30
 mutants of the whole draw and 17 of 20 of the control draw with survivors 94, 95 and 104. Its bench
-already carries ``walk_order`` (below).
+already carries ``walk_order`` (below). The top's sign-off of the same run (from 08:50 UTC) passed the
+bench with 16 of 16 items, measured 99.7% of lines and 99.7% of branches, and caught 28 of 30 mutants of
+the whole draw and 20 of 20 of the control draw. Survivors 5 and 17 are left, and 109 is caught, in the
+tool's own draw.
 
 Top survivors 5 and 17 are the kinds described above (a reset value that the first cycle overwrites, and
 a way SRAM's output while it is idle), now at other numbers because the draw is new. Survivor 109 is new.
@@ -414,7 +417,8 @@ copy of the RTL, built outside the repository at 05:51 UTC with the update of ``
 ``u_slice2`` alone, failed run ``stride`` with six errors. In each round lane 2's watched miss was still
 waiting after 993 cycles while 245 or 246 competing misses had walked and left, and the eleven other runs
 passed on that copy. A slice that reorders walks without passing a slot over for as long as the others
-keep walking would still pass. The mutants check has not been run with this test yet.
+keep walking would still pass. The top's mutants check of run I (2026-12-26, from 08:50 UTC) ran with this
+test and caught 109.
 
 Not covered
 -----------

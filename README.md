@@ -55,7 +55,7 @@ A graded Liberty model is not produced. `write_timing_model` leaves every `set_t
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that adds this section, with the databases and hand-off views of run I (`make signoff` on a clone of 78ab089, resumed from run H's build, 2026-12-26, signoff 1.6d). `make ci` passed 10 of 10 with an empty HOME on clean clones of 5ffcdda and 995bd2a (6 cores); later commits change only the pending list, the records and the routed ECO script, which CI does not run. It is **not signed off**. The commits after 78ab089 move delay cells in the ECO (b1c972e) and set the slice's early reset budget back to 0 ps (b746f38), neither of which run I built. The open rows of `signoff/pending` are:
+Release 1.0 is the repository at the commit that adds this section, with the databases and hand-off views of run I (`make signoff` on a clone of 78ab089, resumed from run H's build, 2026-12-26, signoff 1.6d). `make ci` passed 10 of 10 with an empty HOME on clean clones of 5ffcdda and 995bd2a (6 cores); later commits change only the pending list, the records and the routed ECO script, which CI does not run. It is **not signed off**. `signoff run --release` on run I's build failed the slice on slack (its hold at `rst_n` under the corrected budget), clocks (port skew) and record, and the top on electrical (2 slews), with the top's drc and mutants still running at landing (`runs/route.rst`, Release checks of run I). The commits after 78ab089 move delay cells in the ECO (b1c972e) and set the slice's early reset budget back to 0 ps (b746f38), neither of which run I built. The open rows of `signoff/pending` are:
 
 - `atu_slice:slack:hold/*`: -18.4 ps at FF (-8.1 at SS, -14.5 at TT) on 14 of 9,824 endpoints from rst_n, run I's slice under the corrected reset budget (0 to 270 ps, b746f38; signoff --only slack ended 09:29 UTC on 2026-12-26); run I was built with a 30 ps early budget, which its flat timing showed wrong at FF (-7.8 ps), so its slice has no hold delay at the pin; the next build repairs it
 - `atu_slice:clocks:port_skew/*`: 69.3 ps at SS (at most 47.15 ps; 57.5 at TT, 51.5 at FF) on 9 of 1,453 port registers in run I (make signoff on a clone of 78ab089 resumed from run H's build, slice sign-off of 07:36 UTC on 2026-12-26), wk_vpn[0] at 261.2 ps against the mean of 191.9 ps; the wk_ registers sit behind u_pages.u_wk_gate, which the tree reaches through two repeaters and leaves through a third, one more than in trial F2, which passed and was placed under the old reset budget

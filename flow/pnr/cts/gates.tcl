@@ -88,6 +88,7 @@ set gate_fanout 8
 set gate_span [ord::microns_to_dbu 25]
 set clone_limit 4
 set buffer_fanout 16
+set group_span [expr {2 * $gate_span}]
 set gate_depths [dict create]
 set clones 0
 dict for {name root} $gate_clocks {
@@ -147,10 +148,41 @@ dict for {name root} $gate_clocks {
   }
 
   # buffers under the gate
+  # The groups are seeded apart, and one more group is taken, up to two, while a group spans more than
+  # group_span. A gate that placement left more than group_span from its registers' mean moves there,
+  # since its enable has the slack and its clock wire would take the tree's slew rounds. In run I the
+  # wk_ gate of the slice stood 102 um from its 39 registers (36 at the east edge, 3 beside the gate),
+  # one group joined both ends, and the slew rounds put three repeaters on its branch: its registers
+  # arrived 69 ps after the port registers' mean at SS, 47 ps allowed (its enable had 265 ps of slack).
   set groups [expr {([llength $sinks] + $buffer_fanout - 1) / $buffer_fanout}]
   dict set gate_depths $name [list 2 $root [lmap iterm $sinks {string cat [[$iterm getInst] getName] / CLK}]]
   $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
-  lassign [location_groups $points $groups] members centres
+  for {set extra 0} {1} {incr extra} {
+    lassign [location_groups $points $groups apart] members centres
+    set widest 0
+    foreach group $members {
+      set group_xs [lsort -integer [lmap index $group {lindex $points $index 0}]]
+      set group_ys [lsort -integer [lmap index $group {lindex $points $index 1}]]
+      if {[llength $group]} {
+        set widest [expr {max($widest, [lindex $group_xs end] - [lindex $group_xs 0],
+          [lindex $group_ys end] - [lindex $group_ys 0])}]
+      }
+    }
+    if {$widest <= $group_span || $extra == 2} {
+      break
+    }
+    incr groups
+  }
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  if {abs($mean_x - $gate_x) + abs($mean_y - $gate_y) > $group_span} {
+    utl::info FLW 139 [format "Clock gate %s moved %.1f um to its registers' mean." $name \
+      [ord::dbu_to_microns [expr {abs($mean_x - $gate_x) + abs($mean_y - $gate_y)}]]]
+    set gate_x $mean_x
+    set gate_y $mean_y
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+  }
   if {$groups > 3} {
     set driver [clock_buffer BUFx16f_ASAP7_75t_SL gate_$suffix $gate_x $gate_y]
     [$driver findITerm A] connect $gated

@@ -9,11 +9,17 @@
 # arrivals below stay within a few ps. Split into single loads, each driver moved onto its load and its
 # own input wire grew instead (97 ps). A net with a BUFx16f driver and fewer loads gets a BUFx16f at the
 # centre of its loads. A split can lengthen the net above it, so the rounds go on until no net is over.
-# The target leaves 10 ps of the 50 ps limit for the routed wires.
+# The target leaves 10 ps of the 50 ps limit for the routed wires. The net of a clock port's buffer
+# keeps its driver, which stands beside the port: where it is over and has more than one load, a repeater
+# at the centre of its loads takes them all, once, and adds one level to every register. Splits of the
+# register tree's root had hung six copies spread over 119 by 68 um on it in a trial (164 ps).
 set slew_target 40
 set split_loads 3
 set strong_buffer BUFx16f_ASAP7_75t_SL
 set split_rounds 8
+if {![info exists port_repeated]} {
+  set port_repeated {}
+}
 
 for {set round 0} {$round < $split_rounds} {incr round} {
   set over {}
@@ -52,7 +58,8 @@ for {set round 0} {$round < $split_rounds} {incr round} {
       }
       set driver [$net getFirstOutput]
       if {$worst > $slew_target && $driver ne "NULL" && [$net getName] ni $block_branches
-          && ![string match clkbuf_port_* [[$driver getInst] getName]]} {
+          && (![string match clkbuf_port_* [[$driver getInst] getName]]
+              || ([$net getName] ni $port_repeated && $loads > 1))} {
         lappend over $net
       }
     }
@@ -63,7 +70,10 @@ for {set round 0} {$round < $split_rounds} {incr round} {
   foreach net $over {
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
-    if {[string match BUF* $master] && $master ne $strong_buffer} {
+    if {[string match clkbuf_port_* [$driver getName]]} {
+      lappend port_repeated [$net getName]
+      repeat_loads $net $strong_buffer repeat
+    } elseif {[string match BUF* $master] && $master ne $strong_buffer} {
       $driver swapMaster [[ord::get_db] findMaster $strong_buffer]
     } elseif {[llength [$net getITerms]] > $split_loads} {
       split_driver $net split

@@ -1,12 +1,33 @@
 # Clock loads in groups by location, and a clock driver copied to take half of its loads
 
-# Sinks in groups by location: a few rounds of k-means from sinks spread along x, each group of about
-# equal size. Returns the members of each group, as indices into points, and the group centres.
-proc location_groups {points groups} {
+# Sinks in groups by location: a few rounds of k-means, each group of about equal size. Returns the
+# members of each group, as indices into points, and the group centres. The first centres are spread
+# along x by default. With seeding "apart", the first centre is the median along x and each further one
+# the sink farthest from the centres so far, so that an outlying cluster of sinks gets a centre of its own.
+proc location_groups {points groups {seeding along_x}} {
   set order [lsort -integer -index 0 $points]
   set centres {}
-  for {set k 0} {$k < $groups} {incr k} {
-    lappend centres [lindex $order [expr {(2 * $k + 1) * [llength $order] / (2 * $groups)}]]
+  if {$seeding eq "apart"} {
+    lappend centres [lindex $order [expr {[llength $order] / 2}]]
+    while {[llength $centres] < $groups} {
+      set farthest -1
+      foreach point $points {
+        set nearest 1e18
+        foreach centre $centres {
+          set distance [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+          set nearest [expr {min($nearest, $distance)}]
+        }
+        if {$nearest > $farthest} {
+          set farthest $nearest
+          set seed $point
+        }
+      }
+      lappend centres $seed
+    }
+  } else {
+    for {set k 0} {$k < $groups} {incr k} {
+      lappend centres [lindex $order [expr {(2 * $k + 1) * [llength $order] / (2 * $groups)}]]
+    }
   }
   set capacity [expr {([llength $points] + $groups - 1) / $groups + 2}]
   for {set round 0} {$round < 10} {incr round} {

@@ -111,7 +111,7 @@ CI_TOP_JOBS := $(shell echo $$((($(CI_CORES) - $(CI_CHECK_JOBS)) * 2 / 5 > 1 ? (
 CI_SLICE_JOBS := $(shell echo $$(($(CI_CORES) - $(CI_CHECK_JOBS) - $(CI_TOP_JOBS) > 1 ? \
   $(CI_CORES) - $(CI_CHECK_JOBS) - $(CI_TOP_JOBS) : 1)))
 CI_STEPS := bench-atu_slice bench-atu_top place-atu_slice early-atu_slice check-placed abstract-atu_slice \
-  synth-atu_top early-atu_top own-checks-selftest coverage
+  handoff-selftest synth-atu_top early-atu_top own-checks-selftest coverage
 
 ci_step = (start=$$SECONDS; if $(2) > $(CI_OUT)/$(1).log 2>&1; then \
   echo "PASS $(1) ($$((SECONDS - start)) s)" | tee -a $(CI_OUT)/results.txt; \
@@ -143,7 +143,9 @@ ci-checks:
 	  $(call ci_step,early-atu_slice,signoff run signoff/atu_slice.toml --early build/atu_slice/3_place.odb \
 	    -j $(CI_CHECK_JOBS) --out $(CI_OUT)/atu_slice.early) || failed=1; \
 	  $(call ci_step,check-placed,$(MAKE) check-placed) || failed=1; \
-	  $(call ci_step,abstract-atu_slice,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) abstract-atu_slice) || failed=1; \
+	  if $(call ci_step,abstract-atu_slice,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) abstract-atu_slice); then \
+	    $(call ci_step,handoff-selftest,$(MAKE) handoff-selftest) || failed=1; \
+	  else failed=1; fi; \
 	else failed=1; fi; \
 	if $(call ci_step,synth-atu_top,$(MAKE) NUM_THREADS=$(CI_CHECK_JOBS) build/atu_top/1_synth.v); then \
 	  $(call ci_step,early-atu_top,signoff run signoff/atu_top.toml --early build/atu_top/1_synth.v \

@@ -312,8 +312,33 @@ paths in trial top5, and both were changed:
   early derate of 0.89 (``long_life.sdc``, hardened slices), which is at most the data part's 6% too
   pessimistic.
 
-The chip should time ``atu_top`` with these models and apply the grade from ``long_life.sdc`` to the
-block's cells in its own SDC. A model with the grade built in is not produced yet.
+The chip can time ``atu_top`` with these models and apply the grade from ``long_life.sdc`` to the
+block's cells in its own SDC, or read the graded SS views below and apply no grade to the block.
+
+Graded SS views
+~~~~~~~~~~~~~~~
+
+``make handoff`` writes two graded views of each level from its nominal SS model with
+``scripts/handoff/graded_liberty.py``, which reads the three cell derates from ``long_life.sdc``
+(late L = 1.11, early data Ed = 0.95, early clock Ec = 0.89):
+
+- ``LEVEL_ss_late.lib``, the maximum library of the corner (``read_liberty -max``), for setup:
+  clock-to-output delays times L, the maximum clock tree path times L, setup constraints S as
+  L*S + (L - Ec)*c;
+- ``LEVEL_ss_early.lib``, the minimum library (``read_liberty -min``), for hold: clock-to-output delays
+  D as Ed*D - (Ed - Ec)*c, the minimum clock tree path times Ec, hold constraints H as
+  Ed*H + (L - Ed)*c.
+
+Both carry the same graded setup and hold constraints. A model arc does not name the register whose
+clock it contains, so c is the level's largest clock tree path for the related clock (its
+``max_clock_tree_path`` arc), which makes every formula above err on the pessimistic side: at the
+slice of run I, c is 274.7 ps, and an input whose capturing registers sit at the mean insertion
+(about 190 ps) gets about 14 ps too much hold and 19 ps too much setup. Left out: the registers' own
+setup and hold times, which the grade does not derate (the setup side errs pessimistic, the hold side
+optimistic by 5% of a hold time), the SRAMs' extra 10%, and any difference between the slowest and the
+fastest path of one arc, since the nominal model has one table an arc. Transitions stay nominal. The
+script stops on a model that it cannot read this way (another timing type, a clock without a
+``max_clock_tree_path``), and ``make handoff-selftest`` (in ``make ci``) shows it refusing one.
 
 Hand-off views
 --------------
@@ -343,6 +368,9 @@ supply pins or obstructions, or when a Liberty model has no cell of the level.
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - nominal timing models, which the top is timed with
      - ``make views-LEVEL``
+   * - ``LEVEL_ss_late.lib``, ``LEVEL_ss_early.lib``
+     - graded SS views for setup and for hold (see Graded SS views)
+     - ``make handoff-LEVEL`` (``scripts/handoff/graded_liberty.py``)
    * - ``grade/grade.tcl``, ``grade/long_life.sdc``
      - the grade script and its constraints
      - source

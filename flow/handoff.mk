@@ -26,3 +26,20 @@ $(foreach level,$(LEVEL),$(eval $(call handoff_level,$(level))))
 handoff: $(foreach level,$(LEVEL),handoff-$(level))
 
 .PHONY: handoff
+
+# The graded views' generator on the slice's abstract model (both sides must be written), and on a copy
+# without its max_clock_tree_path arc, which it must refuse.
+HANDOFF_TEST := build/handoff_selftest
+handoff-selftest: build/atu_slice/atu_slice_ss.lib
+	rm -rf $(HANDOFF_TEST); mkdir -p $(HANDOFF_TEST)
+	for side in late early; do \
+	  $(OWN_PYTHON) scripts/handoff/graded_liberty.py --nominal build/atu_slice/atu_slice_ss.lib \
+	    --grade constraints/long_life.sdc --side $$side --out $(HANDOFF_TEST)/atu_slice_ss_$$side.lib || exit 1; \
+	done
+	grep -v max_clock_tree_path build/atu_slice/atu_slice_ss.lib > $(HANDOFF_TEST)/bad_ss.lib
+	status=0; $(OWN_PYTHON) scripts/handoff/graded_liberty.py --nominal $(HANDOFF_TEST)/bad_ss.lib \
+	  --grade constraints/long_life.sdc --side late --out $(HANDOFF_TEST)/bad_late.lib || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "graded_liberty.py gave status $$status on a model without its clock tree path"; exit 1; fi; \
+	echo "graded_liberty.py refused the model without its clock tree path, as it must"
+
+.PHONY: handoff-selftest

@@ -8,6 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import graded_liberty
+
 ROOT = Path(__file__).resolve().parents[2]
 
 
@@ -96,6 +98,16 @@ def collect(arguments):
         shutil.copyfile(source, target)
         rows.append((name, target.stat().st_size, sha256(target), stage))
 
+    # the graded SS views, late for setup and early for hold, from the nominal SS model
+    grade = graded_liberty.read_grade(ROOT / "constraints" / "long_life.sdc")
+    nominal = (views / f"{level}_ss.lib").read_text()
+    for side in ("late", "early"):
+        name = f"{level}_ss_{side}.lib"
+        text, _, _ = graded_liberty.grade_model(nominal, grade, side)
+        (out / name).write_text(text)
+        rows.append((name, (out / name).stat().st_size, sha256(out / name),
+                     f"handoff-{level} (scripts/handoff/graded_liberty.py from {level}_ss.lib)"))
+
     verdict = Path(arguments.clock_report).read_text().splitlines()[0].split(":")[-1].strip()
     lines = [
         f"# level\t{level}",
@@ -112,6 +124,6 @@ def collect(arguments):
 if __name__ == "__main__":
     try:
         collect(parse_arguments())
-    except HandoffError as error:
+    except (HandoffError, graded_liberty.GradeError) as error:
         print(f"handoff failed: {error}", file=sys.stderr)
         sys.exit(1)

@@ -158,12 +158,51 @@ foreach name [slew_violators] {
   }
   lappend split_nets $db_net
 }
+set splits_made {}
 foreach db_net $split_nets {
-  set driver [[$db_net getFirstOutput] getInst]
+  set output [$db_net getFirstOutput]
+  set driver [$output getInst]
   utl::info FLW 159 "Data net [$db_net getName]: driver [$driver getName] ([[$driver getMaster] getName]) copied,\
     [llength [$db_net getITerms]] pins."
+  set location [$driver getLocation]
+  set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+    ? [$iterm getNet] : [continue]}}]
   split_driver $db_net ${eco_to}_slew net SIGNAL
+  set copy [$block findInst [$driver getName]_${eco_to}_slew$::splits]
+  lappend splits_made [list $db_net $driver $location $copy [[$copy findITerm [[$output getMTerm] getName]] getNet] $inputs]
   incr data_splits
+}
+
+# A copy loads the nets into its driver a second time. In run K's second slice round, a NAND2x2 copied
+# for 5 pins took the net before it from under 80 ps to 134 ps at SS, which no later step could mend, and
+# setup to -15.9 ps. A split whose input nets then read over weak_slew_ps at SS is taken back.
+set weak_slew_ps 72
+foreach split $splits_made {
+  lassign $split db_net driver location copy copy_net inputs
+  set worst 0
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      set pin [expr {[$iterm isInputSignal] ? [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : ""}]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  if {$worst <= $weak_slew_ps} {
+    continue
+  }
+  foreach iterm [$copy_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $db_net
+    }
+  }
+  utl::info FLW 169 [format "Data net %s: copy of %s taken back, its input nets at %.1f ps at SS." \
+    [$db_net getName] [$driver getName] $worst]
+  odb::dbInst_destroy $copy
+  odb::dbNet_destroy $copy_net
+  $driver setLocation {*}$location
+  incr data_splits -1
 }
 utl::info FLW 164 "Slew splits: $data_splits data nets; [timing_summary]."
 
@@ -177,7 +216,6 @@ utl::info FLW 164 "Slew splits: $data_splits data nets; [timing_summary]."
 # from 72 ps, because the reroute of the ECO's own changes took two of the delay cells' nets in trial
 # ecoU from under 80 ps to 80.8 ps.
 set strong_data_buffer BUFx4_ASAP7_75t_R
-set weak_slew_ps 72
 set data_buffers 0
 set weak_pins [slew_violators]
 foreach inst [$block getInsts] {

@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest last. Setup figures are at SS with the long-life
 derates and 30 ps of uncertainty; hold is at FF. Area is standard-cell area without taps and fill. A dash
-means that the stage did not produce the figure. Times are UTC from 2026-12-24 to 2026-12-26 (runs E and F and their trials start on the evening of 2026-12-25 and end after midnight; runs H and I are on the morning of 2026-12-26).
+means that the stage did not produce the figure. Times are UTC from 2026-12-24 to 2026-12-26 (runs E and F and their trials start on the evening of 2026-12-25 and end after midnight; runs H and I are on the morning of 2026-12-26, trial ctsA and runs J to L from its late morning on).
 
 .. list-table::
    :header-rows: 1
@@ -477,4 +477,24 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - 0
      - 0
      - 3,513
+     - :doc:`route`
+   * - 11:00 trial ctsA (de6c15c scripts on run I's placement), clock tree only
+     - slice
+     - clock tree
+     - -6.1
+     - -46.2
+     - -7.0
+     - \-
+     - \-
+     - 4,536
+     - :doc:`route`
+   * - 12:30 run K (de6c15c, empty build folder), slice after two ECO rounds
+     - slice
+     - GDS
+     - -15.9
+     - -49.2
+     - +5.0
+     - 0
+     - \-
+     - 4,578
      - :doc:`route`

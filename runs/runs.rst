@@ -478,7 +478,7 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - 0
      - 3,513
      - :doc:`route`
-   * - 11:00 trial ctsA (de6c15c scripts on run I's placement), clock tree only
+   * - 11:05 trial ctsA (de6c15c scripts on run I's placement), clock tree only
      - slice
      - clock tree
      - -6.1

@@ -27,6 +27,28 @@ proc timing_summary {} {
   format "setup WNS %.1f ps, hold WNS %.1f ps, %d slew misses" [expr {1e12 * [sta::worst_slack_cmd max]}] \
     [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::max_slew_violation_count]
 }
+# half perimeter of a net's pins, in um
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  if {![llength $xs]} {
+    return 0.0
+  }
+  ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 utl::info FLW 150 "Extracted: [timing_summary] before the ECO."
 
 # cells before the ECO
@@ -167,18 +189,27 @@ foreach db_net $split_nets {
   set location [$driver getLocation]
   set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
     ? [$iterm getNet] : [continue]}}]
+  set spans_before [lmap net $inputs {net_span $net}]
   split_driver $db_net ${eco_to}_slew net SIGNAL
   set copy [$block findInst [$driver getName]_${eco_to}_slew$::splits]
-  lappend splits_made [list $db_net $driver $location $copy [[$copy findITerm [[$output getMTerm] getName]] getNet] $inputs]
+  lappend splits_made [list $db_net $driver $location $copy [[$copy findITerm [[$output getMTerm] getName]] getNet] \
+    $inputs $spans_before]
   incr data_splits
 }
 
 # A copy loads the nets into its driver a second time. In run K's second slice round, a NAND2x2 copied
-# for 5 pins took the net before it from under 80 ps to 134 ps at SS, which no later step could mend, and
-# setup to -15.9 ps. A split whose input nets then read over weak_slew_ps at SS is taken back.
+# for 5 pins took the net before it from under 80 ps to 134 ps at SS once routed, which no later step
+# could mend, and setup to -15.9 ps. The timer reads that net's old extraction here, which has no wire to
+# the copy, so a split is taken back when one of its input nets grows by more than split_span_um in half
+# perimeter, or reads over weak_slew_ps at SS with the copy's pin.
 set weak_slew_ps 72
+set split_span_um 10
 foreach split $splits_made {
-  lassign $split db_net driver location copy copy_net inputs
+  lassign $split db_net driver location copy copy_net inputs spans_before
+  set growth 0
+  foreach net $inputs span $spans_before {
+    set growth [expr {max($growth, [net_span $net] - $span)}]
+  }
   set worst 0
   foreach net $inputs {
     foreach iterm [$net getITerms] {
@@ -188,7 +219,7 @@ foreach split $splits_made {
       }
     }
   }
-  if {$worst <= $weak_slew_ps} {
+  if {$worst <= $weak_slew_ps && $growth <= $split_span_um} {
     continue
   }
   foreach iterm [$copy_net getITerms] {
@@ -197,8 +228,8 @@ foreach split $splits_made {
       $iterm connect $db_net
     }
   }
-  utl::info FLW 169 [format "Data net %s: copy of %s taken back, its input nets at %.1f ps at SS." \
-    [$db_net getName] [$driver getName] $worst]
+  utl::info FLW 169 [format "Data net %s: copy of %s taken back, its input nets %.1f um longer and at %.1f ps at SS." \
+    [$db_net getName] [$driver getName] $growth $worst]
   odb::dbInst_destroy $copy
   odb::dbNet_destroy $copy_net
   $driver setLocation {*}$location

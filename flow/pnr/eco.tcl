@@ -181,6 +181,7 @@ foreach name [slew_violators] {
   lappend split_nets $db_net
 }
 set splits_made {}
+set far_groups {}
 foreach db_net $split_nets {
   set output [$db_net getFirstOutput]
   set driver [$output getInst]
@@ -234,6 +235,29 @@ foreach split $splits_made {
   odb::dbNet_destroy $copy_net
   $driver setLocation {*}$location
   incr data_splits -1
+  lappend far_groups $db_net
+}
+
+# Such a net's farther group of loads gets a buffer of its own instead, which adds one buffer's delay
+# to those loads, so only where the driver has over far_group_slack_ps of setup slack. A buffer driver
+# lends its master, a logic driver gets a BUFx12f.
+set far_group_slack_ps 20
+foreach db_net $far_groups {
+  set driver [[$db_net getFirstOutput] getInst]
+  set output [get_pins -quiet [$driver getName]/[[[$db_net getFirstOutput] getMTerm] getName]]
+  if {$output eq "" || [catch {get_property $output slack_max} slack] || $slack eq ""} {
+    set slack -1e9
+  }
+  if {$slack <= $far_group_slack_ps} {
+    utl::info FLW 170 [format "Data net %s: no buffer for its farther loads, setup slack %.1f ps." [$db_net getName] $slack]
+    continue
+  }
+  set master [expr {[string match BUF* [[$driver getMaster] getName]] ? [[$driver getMaster] getName]
+    : "BUFx12f_ASAP7_75t_R"}]
+  set buffer [buffer_far_group $db_net $master ${eco_to}_far]
+  utl::info FLW 170 [format "Data net %s: a %s takes its farther loads, setup slack %.1f ps." [$db_net getName] \
+    $master $slack]
+  incr data_splits
 }
 utl::info FLW 164 "Slew splits: $data_splits data nets; [timing_summary]."
 

@@ -118,3 +118,37 @@ proc repeat_loads {net master tag} {
   $repeater setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $repeater setPlacementStatus PLACED
 }
+
+# A buffer at the centre of the location group of a net's loads that lies farther from its driver takes
+# that group, so that the driver's own input nets stay as they are. The routed ECO uses it on data nets
+# whose driver's copy would lengthen the nets before it.
+proc buffer_far_group {net master tag {net_prefix net} {sig_type SIGNAL}} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [location_groups [lmap iterm $loads {[$iterm getInst] getLocation}] 2] members centres
+  set far 0
+  set farthest -1
+  for {set k 0} {$k < 2} {incr k} {
+    lassign [lindex $centres $k] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far $k
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$driver getName]_${tag}[incr ::splits]]
+  set buffer_net [odb::dbNet_create $block ${net_prefix}_${tag}_$::splits]
+  $buffer_net setSigType $sig_type
+  foreach index [lindex $members $far] {
+    set iterm [lindex $loads $index]
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation {*}[lindex $centres $far]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

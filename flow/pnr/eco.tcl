@@ -95,7 +95,9 @@ proc larger_master {name} {
 
 # drivers of the data pins over the slew limit, at either corner, each one size up
 # Clock nets are left alone, because the tree is balanced and routed on its own layers.
-# pins over the slew limit, at either corner
+# pins over the slew limit, at either corner, with brackets escaped as the database writes them
+# In run M the pins of net s1_a_data_q[89] were found by neither name lookup, so its INVx1 driver was
+# never sized and the slice kept three of its five slews (82.1 ps at SS).
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -103,7 +105,7 @@ proc slew_violators {} {
   set names {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
-      lappend names $name
+      lappend names [string map {[ \\[ ] \\]} $name]
     }
   }
   return $names
@@ -118,9 +120,9 @@ proc size_slew_drivers {label} {
       set pin [get_pins -quiet $name]
       if {$pin ne ""} {
         set net [get_nets -quiet -of_objects $pin]
-        set db_net [expr {$net eq "" ? "NULL" : [$block findNet [get_full_name $net]]}]
+        set db_net [expr {$net eq "" ? "NULL" : [sta::sta_to_db_net $net]}]
       } else {
-        set port [$block findBTerm $name]
+        set port [$block findBTerm [string map {\\[ [ \\] ]} $name]]
         set db_net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
       }
       if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
@@ -162,7 +164,7 @@ foreach name [slew_violators] {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
-  set db_net [expr {$net eq "" ? "NULL" : [$block findNet [get_full_name $net]]}]
+  set db_net [expr {$net eq "" ? "NULL" : [sta::sta_to_db_net $net]}]
   if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [lsearch -exact $split_nets $db_net] >= 0} {
     continue
   }
@@ -303,7 +305,7 @@ foreach name $weak_pins {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
-  set db_net [expr {$net eq "" ? "NULL" : [$block findNet [get_full_name $net]]}]
+  set db_net [expr {$net eq "" ? "NULL" : [sta::sta_to_db_net $net]}]
   if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [lsearch -exact $weak_nets $db_net] >= 0
       || [lsearch -exact $near_nets $db_net] >= 0
       || [$db_net getFirstOutput] eq "NULL"} {

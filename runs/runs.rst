@@ -498,3 +498,23 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - \-
      - 4,578
      - :doc:`route`
+   * - 14:10 run M (73d09d5, resumed from run K's build), slice after two ECO rounds
+     - slice
+     - GDS
+     - +6.3
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 4,578
+     - :doc:`route`
+   * - 14:26 run M, top at global route (stopped at the -20 ps gate)
+     - top
+     - global route
+     - -21.0
+     - -21.0
+     - +8.1
+     - 0
+     - \-
+     - 3,522
+     - :doc:`route`

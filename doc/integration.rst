@@ -111,7 +111,11 @@ database of 08:46 UTC after two ECO rounds). The ranges are the
 flow's report of that database, which counts the slices' registers through the clock tree paths of
 their timing views. The derated figure and the skew are the project's clock tree check on the same
 build, which times the top flat with the four slices. The latest register at SS is ``u_slice1/wk_vpn[0]``,
-one of the slice's nine walk-port registers, which also miss the slice's port skew limit.
+one of the slice's nine walk-port registers, which also missed the slice's port skew limit in run I.
+The slice's tree has changed since (de6c15c: its walk-port clock gate moved to its registers): in run
+M's slice (2026-12-26, sign-off of 14:37 UTC) those registers arrive with the rest, the port skew is
+32.6 ps at SS and the mean register arrival 215.0 ps at SS and 145.5 ps at FF. The top has not been
+built on that slice yet (run M's top stopped at its global route), so the figures above stay run I's.
 
 ``ring_clk`` is asynchronous to ``core_clk``, and its ports have 2.0 ns of a 5.0 ns cycle outside the
 block, so its insertion delay needs no balancing at the chip.

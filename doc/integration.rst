@@ -114,7 +114,7 @@ build, which times the top flat with the four slices. The latest register at SS 
 one of the slice's nine walk-port registers, which also missed the slice's port skew limit in run I.
 The slice's tree has changed since (de6c15c: its walk-port clock gate moved to its registers): in run
 M's slice (2026-12-26, sign-off of 14:37 UTC) those registers arrive with the rest, the port skew is
-32.6 ps at SS and the mean register arrival 215.0 ps at SS and 145.5 ps at FF. The top has not been
+32.6 ps at SS and the port registers' mean arrival 215.0 ps at SS and 145.5 ps at FF. The top has not been
 built on that slice yet (run M's top stopped at its global route), so the figures above stay run I's.
 
 ``ring_clk`` is asynchronous to ``core_clk``, and its ports have 2.0 ns of a 5.0 ns cycle outside the

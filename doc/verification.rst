@@ -393,6 +393,10 @@ bench with 16 of 16 items, measured 99.7% of lines and 99.7% of branches, and ca
 the whole draw and 20 of 20 of the control draw. Survivors 5 and 17 are left, and 109 is caught, in the
 tool's own draw.
 
+Run M's slice sign-off (2026-12-26, report of 14:37 UTC, a resumed ``make signoff`` on 73d09d5 with the
+same RTL and bench) gave the same slice figures again: twelve runs, 99.5% of lines and 99.6% of
+branches, 30 of 30 and 17 of 20. Run M's top did not reach its sign-off.
+
 Top survivors 5 and 17 are the kinds described above (a reset value that the first cycle overwrites, and
 a way SRAM's output while it is idle), now at other numbers because the draw is new. Survivor 109 is new.
 It holds the rotation register of ``u_slice2``'s walk request stage (``above_q`` in ``atu_slice_pages``)

@@ -518,3 +518,13 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - \-
      - 3,522
      - :doc:`route`
+   * - 15:22 run N (run M's slice on d86fee9), slice after three ECO rounds
+     - slice
+     - GDS
+     - +6.6
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 4,579
+     - :doc:`route`

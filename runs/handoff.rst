@@ -29,6 +29,21 @@ target itself, at 08:50 UTC once both levels had their views. It collected 12 fi
 run's own build, with the commit 78ab089 (clean) in each manifest, and both clock layer reports FAIL
 (128.2 um in the slice, 432.9 um at the top).
 
+On 2026-12-26 the target also writes the graded SS views (``LEVEL_ss_late.lib`` and
+``LEVEL_ss_early.lib``, see the integration notes, section Graded SS views). A clean checkout of 6e11321
+collected run I's top (15:27 UTC) and run N's slice (15:45 UTC) through ``HANDOFF_FROM``, 14 files a
+level::
+
+   handoff atu_top: 14 files in build/handoff/atu_top, commit 6e113210aa0d (clean), clock layers FAIL
+   handoff atu_slice: 14 files in build/handoff/atu_slice, commit 6e113210aa0d (clean), clock layers FAIL
+
+   atu_top_ss_late.lib	1684894	4e69ac03...	handoff-atu_top (scripts/handoff/graded_liberty.py from atu_top_ss.lib)
+   atu_top_ss_early.lib	1684667	c8496b6c...	handoff-atu_top (scripts/handoff/graded_liberty.py from atu_top_ss.lib)
+
+``make handoff-selftest`` (a step of ``make ci``) runs the generator on the slice's placed abstract
+and on a copy without its ``max_clock_tree_path`` arc, which it must refuse; it passed in ``make ci``
+on a clean clone of 6d2434b.
+
 Manifest
 --------
 

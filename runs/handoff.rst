@@ -22,7 +22,7 @@ handoff-atu_top HANDOFF_FROM=.../build_topG``)::
    atu_top.lef	322286	7912015c...	views-atu_top
 
 The clock layer reports give 153.5 um (slice) and 472.5 um (top) of trunk wire below the assigned
-layers, so both go out with a FAIL verdict. The folder holds no graded Liberty model (see the README).
+layers, so both go out with a FAIL verdict. The folder then held no graded Liberty model.
 
 Run I (``make signoff`` on a clone of 78ab089, 2026-12-26) is the first ``make signoff`` that ran the
 target itself, at 08:50 UTC once both levels had their views. It collected 12 files a level from the
@@ -84,7 +84,8 @@ did here. The excerpt below is from the slice::
 The collection was tried on run B's build, which was read through a folder of links. Both levels were
 collected, and a missing SDC file and a missing final database each stopped the target. A graded SS
 view was first planned beside the nominal ones and was then dropped, because ``write_timing_model``
-leaves the derates out (see the integration notes, section Timing views and derates).
+leaves the derates out (see the integration notes, section Timing views and derates); since
+2026-12-26 the graded views are written from the nominal SS model instead (above).
 
 Clock layer report
 ------------------

@@ -51,14 +51,6 @@ proc net_span {net} {
 }
 utl::info FLW 150 "Extracted: [timing_summary] before the ECO."
 
-# The repairs aim eco_slew_margin_ps under the grade's 80 ps data limit (long_life.sdc), which comes back
-# before the stage's reports. Each round's reroute took nets that the round had left just under the
-# limit over it again: run N's slice had 2 such pins after its second round and 1 (80.7 ps) after its
-# third.
-set grade_slew_limit_ps 80
-set eco_slew_margin_ps 5
-set_max_transition [expr {$grade_slew_limit_ps - $eco_slew_margin_ps}] [current_design]
-
 # cells before the ECO
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -442,8 +434,6 @@ allow_hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 utl::info FLW 157 "After hold repair: [timing_summary], $hold_cells cells added."
-
-set_max_transition $grade_slew_limit_ps [current_design]
 
 # Only new and resized cells move in legalization, so the routing of the rest stands.
 set locked {}

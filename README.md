@@ -39,7 +39,7 @@ Nothing is signed off. This session's changes closed two of the slice's misses a
 
 - The slice's port skew and the top's flat skew came from the walk-port clock gate `u_pages.u_wk_gate`, which placement left 102 um from its 39 registers, so that the tree's slew rounds put three repeaters on its branch. The gate now moves to its registers' mean and its buffer groups are seeded apart (de6c15c). The slice's port skew went from 69.3 ps to 32.6 ps and its stage skew from 134.1 to 92.9 ps at the clock tree.
 - The slice's hold at `rst_n` under the corrected early reset budget (b746f38) passes, +5.0 ps at FF.
-- The routed ECO no longer copies a data driver where the copy would lengthen the nets before it (run K's slice: setup -15.9 ps), gives such a net's farther loads a buffer instead, finds nets with a bus bit in their name (which it had skipped), runs a third round, and aims 5 ps under the slew limit (4f8b9fc, not yet through a sign-off). Run N's slice, with all but the last of these, passes 27 checks and misses one slew by 0.7 ps.
+- The routed ECO no longer copies a data driver where the copy would lengthen the nets before it (run K's slice: setup -15.9 ps), gives such a net's farther loads a buffer instead, finds nets with a bus bit in their name (which it had skipped), and runs a third round. Run N's slice, with these, passes 27 checks and misses one slew by 0.7 ps. A target 5 ps under the slew limit was tried in run O and taken out again (c883a30): its larger sizing moved more nets in each reroute (setup -16.2 ps and 14 slews after two rounds).
 - Run M's top, built on run M's slice, stopped at the global route gate: setup -21.0 ps against a floor of -20 ps, on a path from the ring core's address register to the walker's leaf SRAM through 18 small wire buffers.
 
 What is left, by class:
@@ -69,7 +69,7 @@ Release 1.0 is the repository at the commit that adds this section, with the han
 - `atu_top:drc:rule/V1.S.2`: 1 marker in run I (top sign-off from 08:50 UTC on 2026-12-26) at (209.30, 345.43) um, read in run I's GDS: a routed VIA12 cut 18.4 nm corner to corner from a V1 cut inside an ICGx8DC_ASAP7_75t_SL, where the deck asks 23 nm between cuts that both have a 5 nm M2 end-cap; the router's technology LEF gives V1 only SPACING 0.018, so the detailed router reported it clean (0 violations after both ECO rounds); the drc ran on 173 of the die's 864 windows; no repair is written yet
 - `atu_top:drc:rule/M4.W.3`: tool: the top's drc takes as LEF pins only the black boxes placed at the top (fakeram7_256x256, fakeram_256x64) and not the SRAMs inside the slices' GDS, so the M4 enclosures of the slices' SRAM supply-pin vias, 0.096 um tall like the pin stripes they land on, stand alone; with signoff 1.6d on trial top5 all 1,398 markers lie on such vias (1,399 in run I) (2,289 in run B); the slice's own drc, with those pins in place, finds no M4.W.3 marker
 - `own_clock_tree_atu_top`: run I, flat: clock slew 61.0 ps at SS on one tree pin, wire37208/A (limit 50; trial topG 78.0 ps); skew 105.2 ps at SS between u_slice1/wk_vpn[0] and u_slice3/u_queue.g_entry[31].pred_entry_q[4] (limit 100; 75.0 ps at FF), the latest register being one of the slice's wk_ registers behind u_pages.u_wk_gate, the same group as the slice's port skew row; insertion 413.7 ps, 459.2 ps with the late derate (limit 595)
-- `atu_slice:electrical:slew/*`: 1 pin over 80 ps at SS in run N (run M's slice resumed on d86fee9 with three ECO rounds, slice sign-off of 15:45 UTC on 2026-12-26), _46917_/A1 at 80.7 ps, none at TT or FF, on a net that the third round's reroute moved after its sizing (run M, two rounds: 5 pins up to 84.7 ps); the ECO aims 5 ps under the limit since 4f8b9fc, which no sign-off has read yet
+- `atu_slice:electrical:slew/*`: 1 pin over 80 ps at SS in run N (run M's slice resumed on d86fee9 with three ECO rounds, slice sign-off of 15:45 UTC on 2026-12-26), _46917_/A1 at 80.7 ps, none at TT or FF, on a net that the third round's reroute moved after its sizing (run M, two rounds: 5 pins up to 84.7 ps); a target 5 ps under the limit (run O) made it worse and was taken out
 
 ## Tools
 

@@ -528,3 +528,13 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - 0
      - 4,579
      - :doc:`route`
+   * - 16:05 run O (run N's slice on 4f8b9fc, repairs aimed at 75 ps), slice after three ECO rounds, stopped
+     - slice
+     - ECO
+     - +5.8
+     - 0.0
+     - +5.1
+     - 0
+     - \-
+     - 4,582
+     - :doc:`route`

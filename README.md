@@ -59,7 +59,7 @@ The graded SS views are written from the nominal SS model by applying the grade'
 
 ## Release 1.0
 
-Release 1.0 is the repository at the commit that adds this section, with the hand-off views of run N's slice and run I's top as collected by `make handoff` on 2026-12-26 (top at 15:27, slice at 15:45 UTC; signoff 1.6d). `make ci` passed 11 of 11 with an empty HOME on a clean clone of 6d2434b (6 cores, the graded views' self-test included); later commits change the routed ECO, the ECO's round count, the pending list and the records, which CI does not run. It is **not signed off**: the slice fails electrical on one pin, the top (run I) is OPEN, the two levels come from different builds (run I's top was timed with run I's slice views), and no `make signoff` from an empty build folder has run straight through on this commit. `signoff run --release` was not run on these builds; run I's release checks are in `runs/route.rst` (Release checks of run I). The open rows of `signoff/pending` are:
+Release 1.0 is the repository at the commit that adds this section, with the hand-off views of run N's slice and run I's top as collected by `make handoff` on 2026-12-26 (top at 15:27, slice at 15:45 UTC; signoff 1.6d). `make ci` passed 11 of 11 with an empty HOME on clean clones of 6d2434b and ef70347 (6 cores, the graded views' self-test included); later commits change the routed ECO back to its 80 ps target, the pending list and the records, which CI does not run. It is **not signed off**: the slice fails electrical on one pin, the top (run I) is OPEN, the two levels come from different builds (run I's top was timed with run I's slice views), and no `make signoff` from an empty build folder has run straight through on this commit. `signoff run --release` was not run on these builds; run I's release checks are in `runs/route.rst` (Release checks of run I). The open rows of `signoff/pending` are:
 
 - `own_clock_layers_atu_slice`: 64.9 um of clock trunk wire below M5 in run M (slice of 14:10 UTC on 2026-12-26, make signoff resumed from run K's build on 73d09d5; 147.8 um of pin access besides; 128.2 um in run I, 153.5 um in trial F2), on M4 and M3, most of it on clknet_4_10__leaf_core_clk and clknet_repeat_18; neither router here takes a layer range for one net
 - `atu_top:electrical:slew/*`: 2 pins over 80 ps at SS in run I after two ECO rounds (top sign-off from 08:50 UTC on 2026-12-26), wire22786/A at 82.4 ps and _08745_/Y at 81.4 ps, none at TT or FF (trial topG had 32); the ECO step that moves a delay cell beside its load came after run I (b1c972e) and took trial ecoU from 4 to none

@@ -85,6 +85,23 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_slew.rpt
+
+# The hold buffers and their legalization come after the setup repair, and the reroute lengthens wires
+# that it had sized for. Run M's top left this stage at -21.0 ps on one path (the next at +1.8 ps),
+# through a BUFx2 left driving 21.7 fF (95 ps) on the ring core's address into a walker SRAM, with 28
+# slews. A last pass at the top sizes the drivers on the new wires and adds no buffer, so that
+# legalization has little left to move: in trial topP2 (run M's top from its tree) it took the stage
+# from -21.0 to +15.4 ps, with hold unchanged. The slice keeps the stage as it was: its repair rounds
+# after routing were settled on it (runs N and O), and it leaves this stage at -0.1 ps.
+if {$level eq "atu_top"} {
+  estimate_parasitics -global_routing
+  utl::info FLW 143 "Global route after hold repair: setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps."
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -repair_tns 100 -max_utilization $max_utilization
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_size.rpt
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
@@ -95,7 +112,7 @@ source $pnr_dir/report_stage.tcl
 
 # Global route stops on overflow, so the reports hold what the last incremental round left.
 set overflow 0
-foreach name {5_1_congestion 5_1_congestion_repair 5_1_congestion_timing 5_1_congestion_slew} {
+foreach name {5_1_congestion 5_1_congestion_repair 5_1_congestion_timing 5_1_congestion_slew 5_1_congestion_size} {
   if {[file exists $build_dir/$name.rpt]} {
     set stream [open $build_dir/$name.rpt]
     set overflow [regexp -all {overflow} [read $stream]]

@@ -2,8 +2,8 @@
 #
 #   make cts-LEVEL     build/LEVEL/4_cts.odb and 4_cts.rpt
 #   make route-LEVEL   build/LEVEL/5_1_grt.odb, 5_route.odb and their reports
-#   make eco-LEVEL     build/LEVEL/5_2_eco.odb, 5_3_eco.odb and 5_4_eco.odb, three rounds of repair of the
-#                      routed database
+#   make eco-LEVEL     build/LEVEL/5_2_eco.odb to 5_5_eco.odb, four rounds of repair of the routed
+#                      database
 #   make final-LEVEL   build/LEVEL/6_final.odb, .def, .v, .gds, .spef and pictures
 #   make views-LEVEL   build/LEVEL/views/: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, DEF, SDC by mode
 #
@@ -27,11 +27,11 @@ clock_picture = $(PYTHON_EXE) $(PNR)/picture_clock.py build/$(1)/$(2).def build/
 
 # Levels whose final database starts from the post-route repair (make eco-LEVEL) rather than from
 # 5_route.odb
-# The repair runs three times, because its own reroute moves the slack and the slews: run F's slice
+# The repair runs four times, because its own reroute moves the slack and the slews: run F's slice
 # sized to +5.2 ps and routed to -7.9 ps, and a second round from there came to +4.6 ps.
 ECO_LEVELS ?= atu_slice atu_top
-routed_db = build/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_4_eco,5_route).odb
-routed_stamp = build/$(1)/.$(if $(filter $(1),$(ECO_LEVELS)),eco3,route).sha256
+routed_db = build/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_5_eco,5_route).odb
+routed_stamp = build/$(1)/.$(if $(filter $(1),$(ECO_LEVELS)),eco4,route).sha256
 
 define route_level
 # clock tree, and repair at SS and FF
@@ -82,7 +82,18 @@ build/$(1)/5_4_eco.odb: build/$(1)/.eco3.sha256
 	$$(call route_env,$(1)) ECO_FROM=5_3_eco ECO_TO=5_4_eco $$(OPENROAD) $(PNR)/eco.tcl 2>&1 | tee build/$(1)/5_4_eco.log
 	cat build/$(1)/5_4_eco.rpt
 
-eco-$(1): build/$(1)/5_4_eco.odb
+# fourth round
+# Run N's slice kept one slew after the third round (_46917_/A1, 80.7 ps at SS), on the net of the
+# buffer that the third round had put before a split net's farther loads: each round's reroute leaves
+# fewer nets to repair (run N: 5, then 1), so one more round reads what the last one left.
+build/$(1)/.eco4.sha256: build/$(1)/5_4_eco.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/.eco3.sha256 $$(call route_common,$(1)) $(PNR)/eco.tcl $(PNR)/cts/split.tcl -t "threads=$$(NUM_THREADS)"
+
+build/$(1)/5_5_eco.odb: build/$(1)/.eco4.sha256
+	$$(call route_env,$(1)) ECO_FROM=5_4_eco ECO_TO=5_5_eco $$(OPENROAD) $(PNR)/eco.tcl 2>&1 | tee build/$(1)/5_5_eco.log
+	cat build/$(1)/5_5_eco.rpt
+
+eco-$(1): build/$(1)/5_5_eco.odb
 
 # fill, final database, DEF, netlist, GDS and parasitics
 build/$(1)/.final.sha256: $(call routed_db,$(1)) FORCE

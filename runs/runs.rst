@@ -538,3 +538,43 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - \-
      - 4,582
      - :doc:`route`
+   * - 16:33 trial topP2 (run M's top tree, the top's last sizing pass at global route), stopped in detailed routing
+     - top
+     - global route
+     - +15.4
+     - 0.0
+     - +8.1
+     - 0
+     - \-
+     - 3,522
+     - :doc:`route`
+   * - 16:48 trial 4 (run N's slice, a fourth ECO round)
+     - slice
+     - ECO
+     - +6.6
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 4,579
+     - :doc:`route`
+   * - 18:31 run Q (``make signoff`` on a0c7b8f from an empty build folder, 16:50 UTC), slice after four ECO rounds
+     - slice
+     - GDS
+     - +5.9
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 4,578
+     - :doc:`route`
+   * - 18:48 run Q, top at global route
+     - top
+     - global route
+     - +15.4
+     - 0.0
+     - +8.1
+     - 0
+     - \-
+     - 3,522
+     - :doc:`route`

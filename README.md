@@ -1,37 +1,37 @@
 # Rowlock-ATU
 
-Rowlock-ATU is the address translation and protection unit of a scale-up switch's in-network reduction engine, built on ASAP7 for a ten-year life at 100 C. The top level `atu_top` holds four hardened translation slices (`atu_slice`), a shared page walker, a register-ring node and two stages of a neighbor's 576-bit bus. It is built for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 31 SRAMs. The plan counts about 116,000 cells, and run N has 33,651 placed cells in each routed slice.
+Rowlock-ATU is the address translation and protection unit of a scale-up switch's in-network reduction engine, built on ASAP7 for a ten-year life at 100 C. The top level `atu_top` holds four hardened translation slices (`atu_slice`), a shared page walker, a register-ring node and two stages of a neighbor's 576-bit bus. It is built for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 31 SRAMs. The plan counts about 116,000 cells, and run Q has 33,650 placed cells in each routed slice.
 
 ![atu_top layout](runs/atu_top_layout.png)
 
 ## Targets and results
 
-The figures come from two builds, and each names its run. The slice's come from run N (2026-12-26): run M's slice (`make signoff NUM_THREADS=7` on 73d09d5, resumed from the build folder of run K, a clean clone of de6c15c started from an empty build folder at 11:13 UTC) taken on with `make views-atu_slice` on 8f6723f and d86fee9, three routed ECO rounds, and the slice's sign-off of 15:45 UTC. The top's come from run I (`make signoff` on a clone of 78ab089, resumed from run H's build, 2026-12-26), built on run I's slice: run M's top stopped at its global route, 1.0 ps past the flow's gate for detailed routing, so no top has been built on the present slice. Neither is a `make signoff` from an empty build folder run straight through. The records are in `runs/route.rst` (sections Slice reset budget and the slew ECO, and The wk_ clock gate and run K) and `runs/runs.rst`. "Own" marks the project's checks.
+The figures come from two builds, and each names its run. The slice's come from run Q: `make signoff NUM_THREADS=7` on a clean clone of a0c7b8f with an empty build folder, started at 16:50 UTC on 2026-12-26 and run straight through; its slice was signed off in that run at 18:53 UTC and passed `signoff run --release` at 19:13 UTC (**SIGNOFF PASS atu_slice**, with 49c33c9's pending list). The top's come from run I (`make signoff` on a clone of 78ab089, resumed from run H's build, 2026-12-26), built on run I's slice: run M's top stopped at its global route, 1.0 ps past the flow's gate for detailed routing, so no top has been built on the present slice. Neither is a `make signoff` from an empty build folder run straight through. The records are in `runs/route.rst` (sections Slice reset budget and the slew ECO, and The wk_ clock gate and run K) and `runs/runs.rst`. "Own" marks the project's checks.
 
 | target | limit | result |
 |---|---|---|
-| Setup at SS with the long-life derates, slice | no negative slack | met, +6.6 ps (sign-off, run N) |
+| Setup at SS with the long-life derates, slice | no negative slack | met, +5.9 ps (sign-off, run Q) |
 | Setup at SS, top's own paths | no negative slack | met, +16.6 ps (sign-off, run I) |
 | Flat setup of the top with four slices | no negative slack | met, +5.0 ps at SS (own, run I, on run I's slice) |
-| Hold at SS and FF | no negative slack | slice met, +5.0 ps at FF (sign-off, run N; the hold at `rst_n` under the corrected reset budget passes); top met, +4.7 ps at FF (sign-off, run I); flat missed by 7.8 ps at FF on 5 reset paths into `u_slice1` (own, run I), from run I's slice, which had the wrong early reset budget; not run on the present slice |
+| Hold at SS and FF | no negative slack | slice met, +5.0 ps at FF (sign-off, run Q); top met, +4.7 ps at FF (sign-off, run I); flat missed by 7.8 ps at FF on 5 reset paths into `u_slice1` (own, run I), from run I's slice, which had the wrong early reset budget; not run on the present slice |
 | Clock uncertainty | 30 ps setup, 10 ps hold | in both levels' SDCs |
-| Maximum transition, data | 80 ps | slice missed on 1 pin at SS, `_46917_/A1` at 80.7 ps (sign-off, run N, after three ECO rounds; run M had 5 after two); top missed on 2 pins at SS, 82.4 and 81.4 ps (sign-off, run I) |
-| Maximum transition, clock | 50 ps | met at TT at both levels (sign-off: slice 25.6 ps in run N, top 37.1 ps in run I); the own check at SS, flat, finds 61.0 ps on one pin, `wire37208/A` (run I) |
+| Maximum transition, data | 80 ps | slice met, no pin over (sign-off, run Q, after four ECO rounds; run N had 1 pin at 80.7 ps after three); top missed on 2 pins at SS, 82.4 and 81.4 ps (sign-off, run I) |
+| Maximum transition, clock | 50 ps | met at TT at both levels (sign-off: slice 25.6 ps in run Q, top 37.1 ps in run I); the own check at SS, flat, finds 61.0 ps on one pin, `wire37208/A` (run I) |
 | Insertion delay, top pin through the slice | at most 595 ps | met, 413.7 ps at SS without derates and 459.2 ps with the late derate (own, run I) |
-| Clock skew over all core registers | at most 100 ps | missed, 105.2 ps at SS (75.0 ps at FF), latest at `u_slice1/wk_vpn[0]` (own, flat, run I); the slice's `wk_` registers now arrive with the rest (run N), but no flat run has used that slice |
-| Port skew | at most 47 ps (5% of the period) | slice met, 32.6 ps (sign-off, run N; 69.3 ps in run I); top met, 43.6 ps (sign-off, run I) |
-| SLVT cells, each level | at most 28% | slice 10.4% (run N), top 17.0% (own, run I) |
-| Slice outline | rectangle at 53% utilization | 149.90 by 79.92 um (11,980 um2), 55.5% routed (sign-off, run N; inside 53 plus or minus 3) |
+| Clock skew over all core registers | at most 100 ps | missed, 105.2 ps at SS (75.0 ps at FF), latest at `u_slice1/wk_vpn[0]` (own, flat, run I); the slice's `wk_` registers now arrive with the rest (run Q), but no flat run has used that slice |
+| Port skew | at most 47 ps (5% of the period) | slice met, 32.6 ps (sign-off, run Q; 69.3 ps in run I); top met, 43.6 ps (sign-off, run I) |
+| SLVT cells, each level | at most 28% | slice 10.3% (own, run Q), top 17.0% (own, run I) |
+| Slice outline | rectangle at 53% utilization | 149.90 by 79.92 um (11,980 um2), 55.5% routed (sign-off, run Q; inside 53 plus or minus 3) |
 | Top outline | 1.5:1, channels at most 12 um | 234.74 by 352.08 um (82,647 um2), 1.4999:1, channels 6.48 um (own, run I) |
-| Static IR drop, slice | at most 0.8% | met, 0.45% (sign-off, run N) |
+| Static IR drop, slice | at most 0.8% | met, 0.45% (sign-off, run Q) |
 | Static IR drop, top | at most 2.2% | met, 1.75% (sign-off, run I) |
-| Power on the workload at TT | (reported) | slice 53.7 mW (run N), top with four slices 260.5 mW (run I) |
+| Power on the workload at TT | (reported) | slice 53.7 mW (run Q), top with four slices 260.5 mW (run I) |
 | Hit latency, edge to edge | at most 6 cycles | 6 cycles (bench, workload run) |
 | Hit throughput | 4 translations per cycle | 4 (bench, workload run) |
-| Clock trunk layers | none below M5 (slice) or M6 (top) | missed, 64.9 um (slice, run N; 128.2 um in run I) and 432.9 um (top, run I) (own) |
-| DRC | clean | slice clean (sign-off, run N); top 1 V1.S.2 marker at (209.30, 345.43) um and the 1,399 M4.W.3 markers of the tool's row below (run I) |
+| Clock trunk layers | none below M5 (slice) or M6 (top) | missed, 66.4 um (slice, run Q; 128.2 um in run I) and 432.9 um (top, run I) (own) |
+| DRC | clean | slice clean (sign-off, run Q); top 1 V1.S.2 marker at (209.30, 345.43) um and the 1,399 M4.W.3 markers of the tool's row below (run I) |
 | Hand-off views for slice and top | built by `make` | built by `make handoff`: GDS, LEF, netlist, SPEF, SDC by mode, nominal Liberty at SS, TT and FF, graded SS views for setup and hold (new, `scripts/handoff/graded_liberty.py`), the grade and the clock layer report; collected on 2026-12-26 from run N's slice (15:45 UTC) and run I's top (15:27 UTC) |
-| Both levels at the long-life derates | SIGNOFF PASS | not passed; slice SIGNOFF FAIL on electrical alone (1 pin at 80.7 ps, 27 checks passed, run N); top OPEN on drc, 2 slews and levels (run I) |
+| Both levels at the long-life derates | SIGNOFF PASS | slice SIGNOFF PASS (`--release`, 29 checks passed, run Q); top OPEN on drc, 2 slews and levels (run I) |
 
 ## Status
 
@@ -61,7 +61,7 @@ The graded SS views are written from the nominal SS model by applying the grade'
 
 Release 1.0 is the repository at the commit that adds this section, with the hand-off views of run N's slice and run I's top as collected by `make handoff` on 2026-12-26 (top at 15:27, slice at 15:45 UTC; signoff 1.6d). `make ci` passed 11 of 11 with an empty HOME on clean clones of 6d2434b and ef70347 (6 cores, the graded views' self-test included); later commits change the routed ECO back to its 80 ps target, the pending list and the records, which CI does not run. It is **not signed off**: the slice fails electrical on one pin, the top (run I) is OPEN, the two levels come from different builds (run I's top was timed with run I's slice views), and no `make signoff` from an empty build folder has run straight through on this commit. `signoff run --release` was not run on these builds; run I's release checks are in `runs/route.rst` (Release checks of run I). The open rows of `signoff/pending` are:
 
-- `own_clock_layers_atu_slice`: 64.9 um of clock trunk wire below M5 in run M (slice of 14:10 UTC on 2026-12-26, make signoff resumed from run K's build on 73d09d5; 147.8 um of pin access besides; 128.2 um in run I, 153.5 um in trial F2), on M4 and M3, most of it on clknet_4_10__leaf_core_clk and clknet_repeat_18; neither router here takes a layer range for one net
+- `own_clock_layers_atu_slice`: 66.4 um of clock trunk wire below M5 in run Q (make signoff from an empty build on a0c7b8f, slice of 18:31 UTC on 2026-12-26; 148.1 um of pin access besides; 64.9 um in run N, 128.2 um in run I), on 13 nets, most of it on M4 hops between the 16 BUFx10 leaf buffers of clknet_4_10__leaf_core_clk (31.0 um) and on clknet_repeat_18 (11.7 um); both are pure trunk nets with signal type CLOCK (read in run N's database), which the global router's clock layer range covers; the M4 pieces are hops of 1 to 6 um between buffers a few um apart (read in run N's report), whose cause in the detailed router was not traced; neither router here takes a layer range for one net
 - `atu_top:electrical:slew/*`: 2 pins over 80 ps at SS in run I after two ECO rounds (top sign-off from 08:50 UTC on 2026-12-26), wire22786/A at 82.4 ps and _08745_/Y at 81.4 ps, none at TT or FF (trial topG had 32); the ECO step that moves a delay cell beside its load came after run I (b1c972e) and took trial ecoU from 4 to none
 - `own_flat_timing`: the top with four slices timed flat in sta, run I: setup met at +5.0 ps at SS (trial topG -26.4 ps on the reset paths); hold -7.8 ps at FF on 5 endpoints from the top's slice_rst_n_q[1] into u_slice1's synchronous resets, because run I's slice was built with a 30 ps early reset budget, and at FF the top's reset flop is clocked 80 ps before the slice's registers; the budget is back at 0 ps (b746f38), not yet built
 - `own_clock_layers_atu_top`: 432.9 um of clock trunk wire below M6 in run I (157.5 um of pin access besides; 472.5 um in trial topG), on M2 to M5; the global router gives a net whose loads are registers the signal layers, and neither router here takes a layer range for one net
@@ -69,7 +69,6 @@ Release 1.0 is the repository at the commit that adds this section, with the han
 - `atu_top:drc:rule/V1.S.2`: 1 marker in run I (top sign-off from 08:50 UTC on 2026-12-26) at (209.30, 345.43) um, read in run I's GDS: a routed VIA12 cut 18.4 nm corner to corner from a V1 cut inside an ICGx8DC_ASAP7_75t_SL, where the deck asks 23 nm between cuts that both have a 5 nm M2 end-cap; the router's technology LEF gives V1 only SPACING 0.018, so the detailed router reported it clean (0 violations after both ECO rounds); the drc ran on 173 of the die's 864 windows; no repair is written yet
 - `atu_top:drc:rule/M4.W.3`: tool: the top's drc takes as LEF pins only the black boxes placed at the top (fakeram7_256x256, fakeram_256x64) and not the SRAMs inside the slices' GDS, so the M4 enclosures of the slices' SRAM supply-pin vias, 0.096 um tall like the pin stripes they land on, stand alone; with signoff 1.6d on trial top5 all 1,398 markers lie on such vias (1,399 in run I) (2,289 in run B); the slice's own drc, with those pins in place, finds no M4.W.3 marker
 - `own_clock_tree_atu_top`: run I, flat: clock slew 61.0 ps at SS on one tree pin, wire37208/A (limit 50; trial topG 78.0 ps); skew 105.2 ps at SS between u_slice1/wk_vpn[0] and u_slice3/u_queue.g_entry[31].pred_entry_q[4] (limit 100; 75.0 ps at FF), the latest register being one of the slice's wk_ registers behind u_pages.u_wk_gate, the same group as the slice's port skew row; insertion 413.7 ps, 459.2 ps with the late derate (limit 595)
-- `atu_slice:electrical:slew/*`: 1 pin over 80 ps at SS in run N (run M's slice resumed on d86fee9 with three ECO rounds, slice sign-off of 15:45 UTC on 2026-12-26), _46917_/A1 at 80.7 ps, none at TT or FF, on a net that the third round's reroute moved after its sizing (run M, two rounds: 5 pins up to 84.7 ps); a target 5 ps under the limit (run O) made it worse and was taken out
 
 ## Tools
 

@@ -139,3 +139,22 @@ M3. Both feed the repair buffers that the post-route repair hung beside their re
 The three nets without loads are outputs of repair buffers (``wire37516``, ``max_length37520`` and
 ``wire37521``) that drive nothing. They were reported before as nets without wires, and they are still
 misses. The tree's dummy loads (``clkload``) have no output net and count as sinks.
+
+Run Q (``make signoff`` on a clean clone of a0c7b8f from an empty build folder, 2026-12-26) collected
+both levels from its own build at 21:06 UTC, once the top had its views; these are the views of release
+1.0::
+
+   handoff atu_slice: 14 files in build/handoff/atu_slice, commit a0c7b8f2fb90 (clean), clock layers FAIL
+   handoff atu_top: 14 files in build/handoff/atu_top, commit a0c7b8f2fb90 (clean), clock layers FAIL
+
+   # level	atu_top
+   # commit	a0c7b8f2fb90ecb4383b359b9cef275264925e4e (clean)
+   # build	/var/cache/rowlock-atu/run_Q/build
+   # clock layers	FAIL
+   file	bytes	sha256	stage
+   atu_top.gds	145501670	e87f44cc...	final-atu_top, copied by views-atu_top
+   atu_top_ss_late.lib	1684775	376437bd...	handoff-atu_top (scripts/handoff/graded_liberty.py from atu_top_ss.lib)
+
+The clock layer reports give 66.4 um (slice) and 441.9 um (top) of trunk wire below the assigned
+layers, and the top's also lists six tree buffers that drive nothing, so both go out with a FAIL verdict
+(``signoff/pending``).

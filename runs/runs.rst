@@ -578,3 +578,13 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - \-
      - 3,522
      - :doc:`route`
+   * - 21:04 run Q, top after four ECO rounds (release run: 29 checks passed, drc open on two rows)
+     - top
+     - GDS
+     - +15.6
+     - 0.0
+     - +3.5
+     - 0
+     - 1,400
+     - 3,526
+     - :doc:`route`

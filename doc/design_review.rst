@@ -12,7 +12,9 @@ of 13:05 and 13:41 UTC, in the run records under Clock tree, routing and sign-of
 clean checkouts), and in run F from a clean clone of 00cf384 on 2026-12-26 (reports of 01:05 and 01:26
 UTC), after the slice's ``cfg_`` inputs were registered, and in run I (``make signoff`` on a clone of
 78ab089, slice and top sign-off reports of 07:36 and 09:22 UTC on 2026-12-26), and in run M's slice
-sign-off (a resumed ``make signoff`` on 73d09d5, report of 14:37 UTC on 2026-12-26). Both models pass in ``make model``. The bench sees only the ports, and a cover marked
+sign-off (a resumed ``make signoff`` on 73d09d5, report of 14:37 UTC on 2026-12-26), and in run Q
+(``make signoff`` from an empty build folder on a0c7b8f, slice and top sign-off of 18:53 and about
+21:38 UTC on 2026-12-26, and the release runs of both levels on its build). Both models pass in ``make model``. The bench sees only the ports, and a cover marked
 indirect is a run that reaches its case only by chance. Signoff's coverage check, run at 04:04 UTC on the eleven runs
 before ``cases`` was added, measured 99.5% of lines and 99.6% of branches in the slice and 99.6% and
 99.7% at the top, and the mutant draws of 05:41 UTC with all twelve runs caught 29 of 30 (slice) and 26
@@ -137,8 +139,9 @@ First review
        under Closing changes of the night. The flat check found the top-to-slice ``cfg_`` reads 64.1 ps
        short in trial top5, which led to the registered ``cfg_`` inputs. In run I the top's port skew is
        43.6 ps and passes, while the slice's was 69.3 ps on its nine ``wk_`` registers. With the
-       ``wk_`` gate moved to its registers (de6c15c), run M's slice reads 32.6 ps and passes; run M's
-       top stopped at its global route, so the top's figure is still run I's.
+       ``wk_`` gate moved to its registers (de6c15c), run M's slice reads 32.6 ps and passes; in run Q
+       the slice reads 32.6 ps and the top 26.7 ps, both passing, and the flat skew over every
+       ``core_clk`` register is 83.4 ps at SS (project's clock tree check).
    * - R10
      - The S3 budget of (943 - 30 - 25) / 1.11 = 800 ps assumed that launch and capture clocks arrive
        together. About 30 ps of local skew and 33 ps of clock derate on the unshared tree leave about
@@ -150,7 +153,8 @@ First review
        placement and -41.7 ps after a trial global route. After detailed routing, run F's slice read
        -7.9 ps after one ECO round (u_queue.pick_index_q to candidate_valid_q, an S3 path), and trial F2,
        with a second round, passed ``signoff``'s slack check at +4.6 ps, run I's slice at +5.0 ps
-       (``u_queue.left_index_q[4]`` to ``candidate_index_q[1]``), and run M's at +6.3 ps. The worst S3 paths are in
+       (``u_queue.left_index_q[4]`` to ``candidate_index_q[1]``), run M's at +6.3 ps, and run Q's (four
+       ECO rounds, SIGNOFF PASS) at +5.9 ps. The worst S3 paths are in
        that run's timing reports, not in this document.
    * - R11
      - From the sender's launch edge to the ALU's capture edge, S0 to S4 take 6 cycles, not 4. No cycle

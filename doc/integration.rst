@@ -92,30 +92,28 @@ late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register i
      - measured
    * - insertion delay, SS, no derate
      - 595 ps
-     - 282 to 412 ps
+     - 276 to 400 ps
    * - insertion delay, SS, late derate 1.11
      - 660 ps
-     - 459 ps at most (project's clock tree check)
+     - 446 ps at most (project's clock tree check)
    * - insertion delay, SS, early clock derate 0.89
      - 530 ps
      - not measured
    * - insertion delay, FF, no derate
      -
-     - 193 to 361 ps
+     - 184 to 348 ps
    * - skew, every ``core_clk`` register
      - 100 ps
-     - 105.2 ps at SS and 75.0 ps at FF (missed at SS)
+     - 83.4 ps at SS and 63.2 ps at FF
 
-The measured figures come from run I (``make signoff`` on a clone of 78ab089, 2026-12-26, the top's final
-database of 08:46 UTC after two ECO rounds). The ranges are the
+The measured figures come from run Q (``make signoff`` on a clean clone of a0c7b8f from an empty build
+folder, 2026-12-26, the top's final database of 21:04 UTC after four ECO rounds). The ranges are the
 flow's report of that database, which counts the slices' registers through the clock tree paths of
 their timing views. The derated figure and the skew are the project's clock tree check on the same
-build, which times the top flat with the four slices. The latest register at SS is ``u_slice1/wk_vpn[0]``,
-one of the slice's nine walk-port registers, which also missed the slice's port skew limit in run I.
-The slice's tree has changed since (de6c15c: its walk-port clock gate moved to its registers): in run
-M's slice (2026-12-26, sign-off of 14:37 UTC) those registers arrive with the rest, the port skew is
-32.6 ps at SS and the port registers' mean arrival 215.0 ps at SS and 145.5 ps at FF. The top has not been
-built on that slice yet (run M's top stopped at its global route), so the figures above stay run I's.
+build, which times the top flat with the four slices. In run I the skew was 105.2 ps at SS, its latest
+register one of the slice's walk-port registers behind ``u_pages.u_wk_gate``; with that gate moved to
+its registers (de6c15c) they arrive with the rest, and the slice's port registers' mean arrival is
+215.2 ps at SS and 145.6 ps at FF (run Q's slice sign-off).
 
 ``ring_clk`` is asynchronous to ``core_clk``, and its ports have 2.0 ns of a 5.0 ns cycle outside the
 block, so its insertion delay needs no balancing at the chip.
@@ -136,17 +134,17 @@ outside the block's pins.
 
    * - level
      - share
-     - measured (run I, signoff's ir check)
+     - measured (run Q, signoff's ir check)
    * - slice, M6 pins to every cell and SRAM
      - 0.8% (5.0 mV)
-     - 0.57% on VDD, 0.45% on VSS
+     - 0.43% on VDD, 0.45% on VSS
    * - top, bumps to the slices' pins and the column's cells
      - 2.2% (13.9 mV)
      - 1.75% on VDD, 1.58% on VSS
 
 Both figures are estimates. The SRAM views are typical only, and the analysis takes their power from the
 figures of the requirements (16 mW of SRAM power in each slice, 24 mW in the column). Power on the
-sustained workload at TT is 53.6 mW a slice and 260.5 mW for the whole block (run I).
+sustained workload at TT is 53.7 mW a slice and 260.9 mW for the whole block (run Q, signoff's power check).
 
 Register ring
 -------------

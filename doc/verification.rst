@@ -397,6 +397,12 @@ Run M's slice sign-off (2026-12-26, report of 14:37 UTC, a resumed ``make signof
 same RTL and bench) gave the same slice figures again: twelve runs, 99.5% of lines and 99.6% of
 branches, 30 of 30 and 17 of 20. Run M's top did not reach its sign-off.
 
+Run Q (2026-12-26, ``make signoff`` from an empty build folder on a0c7b8f, the same RTL and bench) gave
+the same figures at both levels, in its own sign-off runs (slice 18:53 UTC, top about 21:38 UTC) and in
+the release runs on its build (slice 20:03 UTC on 2b60f8b, top from 21:07 UTC on 30a8f25): the slice
+twelve runs with 15 of 15 items, 99.5% of lines and 99.6% of branches, 30 of 30 and 17 of 20 (survivors
+94, 95 and 104); the top 16 of 16 items, 99.7% and 99.7%, 28 of 30 and 20 of 20 (survivors 5 and 17).
+
 Top survivors 5 and 17 are the kinds described above (a reset value that the first cycle overwrites, and
 a way SRAM's output while it is idle), now at other numbers because the draw is new. Survivor 109 is new.
 It holds the rotation register of ``u_slice2``'s walk request stage (``above_q`` in ``atu_slice_pages``)

@@ -231,6 +231,9 @@ registers the slice's ``cfg_`` inputs, which the models leave out. Every run aga
 found" and the same states and rules fired, in 24, 3, 84 and 37 s, and the target took 3 minutes. The
 last run was from a clean clone of 81f9c5e at 09:35 UTC on 2026-12-26, for the release: the same states
 and rules fired again, in 25, 4, 88 and 41 s, every run ending with "No error found", in 3 minutes.
+For release 1.0 it ran from a clean clone of 9003120 at 21:39 UTC on 2026-12-26 (the model files are
+those of the release commit): the same states and rules fired in each run, in 25, 3, 76 and 35 s, every
+run ending with "No error found", in 2 minutes 47 seconds.
 
 To see that a run is not passing for want of cases, we checked once, with a throwaway invariant for
 each, that the pipeline model reaches a displaced request, a relookup in S3, a forced op, a stale slot,

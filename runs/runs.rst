@@ -588,3 +588,13 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - 1,400
      - 3,526
      - :doc:`route`
+   * - 21:59 trial topR (run Q's top placement on e941769: tree buffers without a load removed)
+     - top
+     - global route
+     - +15.1
+     - 0.0
+     - +2.0
+     - 0
+     - \-
+     - \-
+     - :doc:`route`

@@ -598,3 +598,13 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - \-
      - \-
      - :doc:`route`
+   * - 23:33 trial topR, second ECO round (stopped there)
+     - top
+     - ECO
+     - -7.6
+     - -7.6
+     - +3.8
+     - 0
+     - 0
+     - \-
+     - :doc:`route`

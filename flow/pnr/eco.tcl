@@ -428,10 +428,17 @@ utl::info FLW 167 "After slew sizing again: [timing_summary]."
 # In trial top5 a scan link read -0.66 ps at FF after routing and -1.2 ps after the sizing, and the
 # GRT stage's 8 ps margin had not covered the routed wires. The new cells are placed and routed below
 # with the resized ones.
+# The ECO uses the smallest delay cell only, and keeps the setup margin of the sizing above. In trial
+# topR's second round, hold repair put HB4xp67 cells (about 38 ps at FF, 75 ps nominal at SS in the
+# Liberty) on a neighbor-bus input for a hold miss of 4.7 ps at FF, and setup went from +15.1 ps
+# (estimated) to -7.6 ps after the reroute. HB1xp67 gives about 15 ps at FF for 28 ps at SS, so a
+# small miss costs a third of the setup, and the repair refuses a cell that would take setup under the
+# margin.
 set eco_hold_margin 4
 set cells_before [llength [$block getInsts]]
+set ::hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB1xp67_ASAP7_75t_L}
 allow_hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $max_utilization
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 utl::info FLW 157 "After hold repair: [timing_summary], $hold_cells cells added."
 

@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest last. Setup figures are at SS with the long-life
 derates and 30 ps of uncertainty; hold is at FF. Area is standard-cell area without taps and fill. A dash
-means that the stage did not produce the figure. Times are UTC from 2026-12-24 to 2026-12-26 (runs E and F and their trials start on the evening of 2026-12-25 and end after midnight; runs H and I are on the morning of 2026-12-26, trial ctsA and runs J to L from its late morning on).
+means that the stage did not produce the figure. Times are UTC from 2026-12-24 to 2026-12-27 (runs E and F and their trials start on the evening of 2026-12-25 and end after midnight; runs H and I are on the morning of 2026-12-26, trial ctsA and runs J to L from its late morning on; trial topS and run S start on the evening of 2026-12-26 and end on 2026-12-27).
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +604,56 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - -7.6
      - -7.6
      - +3.8
+     - 0
+     - 0
+     - \-
+     - :doc:`route`
+   * - 00:33 trial topS (trial topR's first ECO round, second round with HB1xp67 and a 5 ps setup margin for hold)
+     - top
+     - ECO
+     - +16.0
+     - 0.0
+     - +3.8
+     - 0
+     - 0
+     - \-
+     - :doc:`route`
+   * - 01:18 trial topS, third ECO round
+     - top
+     - ECO
+     - +15.4
+     - 0.0
+     - +4.5
+     - 0
+     - 0
+     - \-
+     - :doc:`route`
+   * - 01:41 run S (``make signoff`` on 8477436 from an empty build folder, 23:50 UTC on 2026-12-26), slice after four ECO rounds
+     - slice
+     - GDS
+     - +6.1
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 4,577
+     - :doc:`route`
+   * - 02:05 trial topV (run Q's routed top, V1.S.2 clock gate mirrored; drc alone: the marker stays)
+     - top
+     - GDS
+     - +15.7
+     - 0.0
+     - +3.9
+     - 0
+     - 1,400
+     - \-
+     - :doc:`route`
+   * - 03:15 trial topY (run Q's slice tree, global route without pin access)
+     - slice
+     - detailed route
+     - -16.6
+     - -117.9
+     - +5.2
      - 0
      - 0
      - \-

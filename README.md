@@ -6,11 +6,11 @@ Rowlock-ATU is the address translation and protection unit of a scale-up switch'
 
 ## Targets and results
 
-Every figure comes from run Q: `make signoff NUM_THREADS=7` on a clean clone of a0c7b8f with an empty build folder, started at 16:50 UTC on 2026-12-26 and run straight through with no stop and no hand edit of its build (the slice's final database at 18:31 UTC, the top's at 21:04 UTC). Both levels were then judged by `signoff run --release` (signoff 1.6d) on run Q's build from a clone of later commits that change only the pending list and the records: the slice at 18:54 UTC on 49c33c9 and again at 20:03 UTC on 2b60f8b (the run that the top's levels check reads), the top at 21:07 UTC on 30a8f25. The project's own checks ran on the same build from 21:07 UTC. Records: `runs/route.rst` (sections The top's global route gate and a fourth ECO round, Run Q) and `runs/runs.rst`. "Own" marks the project's checks.
+The slice's figures come from run S: `make signoff NUM_THREADS=7` on a clean clone of 8477436 with an empty build folder, started at 23:50 UTC on 2026-12-26 and run straight through with no stop and no hand edit of its build (the slice's final database at 01:41 UTC on 2026-12-27, its sign-off inside `make signoff` SIGNOFF PASS at 02:01 UTC, and `signoff run --release` SIGNOFF PASS at 03:40 UTC from a clone of 3cc244c, which adds records only). The top's figures come from run Q, the build of release 1.0: `make signoff NUM_THREADS=7` on a clean clone of a0c7b8f with an empty build folder, started at 16:50 UTC on 2026-12-26 (the top's final database at 21:04 UTC), judged by `signoff run --release` at 21:07 UTC on 30a8f25; run S's top was still in its routed ECO rounds when this was written (`runs/route.rst`, Run S). The project's own checks ran on run Q's build from 21:07 UTC. Records: `runs/route.rst` (sections Run Q, Run Q's top, Run S) and `runs/runs.rst`. "Own" marks the project's checks.
 
-| target | limit | result (run Q) |
+| target | limit | result (slice: run S; top and flat: run Q) |
 |---|---|---|
-| Setup at SS with the long-life derates | no negative slack | slice +5.9 ps, top +15.6 ps (sign-off) |
+| Setup at SS with the long-life derates | no negative slack | slice +6.1 ps, top +15.6 ps (sign-off) |
 | Flat setup of the top with four slices | no negative slack | +5.9 ps at SS (own) |
 | Hold at SS and FF | no negative slack | slice +5.0 ps, top +3.5 ps at FF (sign-off); flat +0.6 ps at FF (own) |
 | Clock uncertainty | 30 ps setup, 10 ps hold | in both levels' SDCs |
@@ -18,7 +18,7 @@ Every figure comes from run Q: `make signoff NUM_THREADS=7` on a clean clone of 
 | Maximum transition, clock | 50 ps | met: slice 25.6 ps, top 39.1 ps at TT (sign-off); 45.8 ps at SS, flat (own) |
 | Insertion delay, top pin through the slice | at most 595 ps | met, 401.7 ps at SS without derates and 445.9 ps with the late derate (own, flat) |
 | Clock skew over all core registers | at most 100 ps | met, 83.4 ps at SS and 63.2 ps at FF (own, flat) |
-| Port skew | at most 47 ps (5% of the period) | met: slice 32.6 ps, top 26.7 ps (sign-off) |
+| Port skew | at most 47 ps (5% of the period) | met: slice 32.7 ps, top 26.7 ps (sign-off) |
 | SLVT cells, each level | at most 28% | slice 10.3%, top 16.9% (own) |
 | Slice outline | rectangle at 53% utilization | 149.90 by 79.92 um (11,980 um2), 55.5% routed (sign-off; inside 53 plus or minus 3) |
 | Top outline | 1.5:1, channels at most 12 um | 234.74 by 352.08 um (82,647 um2), 1.4999:1, channels 6.48 um (own) |
@@ -33,7 +33,7 @@ Every figure comes from run Q: `make signoff NUM_THREADS=7` on a clean clone of 
 
 ## Status
 
-`atu_slice` is signed off: run Q's slice, built from an empty build folder by `make signoff`, passes every check of signoff, release bars included. Run Q's own sign-off of the slice, inside `make signoff`, failed only because a0c7b8f still carried the pending row for the slew that run N had left; the row was removed in 49c33c9 and the release run passed.
+`atu_slice` is signed off: run S's slice, built from an empty build folder by `make signoff` on 8477436, passes every check of signoff inside `make signoff` itself (SIGNOFF PASS, 28 checks; lock is compared only outside the build) and under `--release` (SIGNOFF PASS, 29 checks). Run Q's slice had passed under `--release` after a stale pending row was removed; run S is the first slice that `make signoff` signed off by itself.
 
 `atu_top` is not signed off. On run Q's build every check passes except drc, whose two marker classes stand in `signoff/pending`: the tool's M4.W.3 row (below) and one V1.S.2 marker. The flat timing, skew, slew and insertion of the top with four slices pass the own checks. Two own checks miss: trunk clock wire below the assigned layers at both levels, and at the top six tree buffers that drive nothing.
 

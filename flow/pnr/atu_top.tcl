@@ -20,6 +20,13 @@ set power_straps {M5 0.12 10.8 0.3 M6 0.288 10.8 0.513 M7 0.544 10.8 4.216 M8 2.
 set strap_spacing {M8 1.0 M9 1.571}
 set sram_straps {M5 0.12 2.16 0.3}
 
+# routing
+# Moved by whole sites in the first routed ECO round (eco.tcl). The stage-1 clock gate of bus group 7
+# had the router's VIA12 to its CLK pin 18.4 nm corner to corner from a V1 inside the cell (one V1.S.2
+# marker at (209.30, 345.43) um in runs I and Q and trials topP3 and topV, the last with the cell
+# mirrored). Moved one site east on run Q's routed top and routed again, it had no marker (trial topX).
+set nudge_cells [list {u_neighbor_bus.gen_group\[7\].u_stage1_gate.u_icg} 1]
+
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The timing-driven placer's own buffers are not kept. Those placed over a slice were legalized far off

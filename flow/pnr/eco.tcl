@@ -442,12 +442,52 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 utl::info FLW 157 "After hold repair: [timing_summary], $hold_cells cells added."
 
+# Cells that the level's settings move by whole sites in the first round (nudge_cells: name, sites
+# east). The router's technology LEF gives V1 only its 18 nm spacing, not the 23 nm corner spacing
+# that the kit's deck asks between two V1 cuts with M2 end-caps, so its access to a pin can stand too
+# close to a cut inside the cell (rule V1.S.2). Moved against the tracks, the cell offers the router
+# other access points. A moved cell keeps its new sites, and the cells that it then overlaps make room.
+set nudged {}
+if {$eco_from eq "5_route" && [info exists nudge_cells]} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach {name sites} $nudge_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 171 "nudge_cells names $name, which is not in the design."
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $sites * $site_width}] $y
+    lappend nudged $inst
+    utl::info FLW 172 [format "%s moved %d sites east, to (%.3f, %.3f) um." $name $sites \
+      [ord::dbu_to_microns [expr {$x + $sites * $site_width}]] [ord::dbu_to_microns $y]]
+  }
+}
+proc overlaps_nudged {inst} {
+  global nudged
+  set box [$inst getBBox]
+  foreach cell $nudged {
+    set other [$cell getBBox]
+    if {$cell ne $inst && [$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+        && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Only new and resized cells move in legalization, so the routing of the rest stands.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[lsearch -exact $nudged $inst] >= 0 || ([dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && ![overlaps_nudged $inst])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -154,7 +154,8 @@ First review
        -7.9 ps after one ECO round (u_queue.pick_index_q to candidate_valid_q, an S3 path), and trial F2,
        with a second round, passed ``signoff``'s slack check at +4.6 ps, run I's slice at +5.0 ps
        (``u_queue.left_index_q[4]`` to ``candidate_index_q[1]``), run M's at +6.3 ps, and run Q's (four
-       ECO rounds, SIGNOFF PASS) at +5.9 ps. The worst S3 paths are in
+       ECO rounds, SIGNOFF PASS) at +5.9 ps, and run S's (SIGNOFF PASS inside ``make signoff`` and under
+       ``--release``) at +6.1 ps. The worst S3 paths are in
        that run's timing reports, not in this document.
    * - R11
      - From the sender's launch edge to the ALU's capture edge, S0 to S4 take 6 cycles, not 4. No cycle

@@ -403,6 +403,12 @@ the release runs on its build (slice 20:03 UTC on 2b60f8b, top from 21:07 UTC on
 twelve runs with 15 of 15 items, 99.5% of lines and 99.6% of branches, 30 of 30 and 17 of 20 (survivors
 94, 95 and 104); the top 16 of 16 items, 99.7% and 99.7%, 28 of 30 and 20 of 20 (survivors 5 and 17).
 
+Run S (``make signoff`` from an empty build folder on 8477436, started 23:50 UTC on 2026-12-26, the
+same RTL and bench) gave the slice the same figures in its own sign-off (02:01 UTC on 2026-12-27) and in
+its release run (03:40 UTC, on 3cc244c): fifteen of fifteen bench items, 99.5% of lines and 99.6% of
+branches, 100% of the whole draw and 85% of the control draw. ``make ci`` passed 11 of 11 on a clean
+clone of b3e0fe9 with an empty HOME (6 cores, 03:48 to about 04:15 UTC on 2026-12-27).
+
 Top survivors 5 and 17 are the kinds described above (a reset value that the first cycle overwrites, and
 a way SRAM's output while it is idle), now at other numbers because the draw is new. Survivor 109 is new.
 It holds the rotation register of ``u_slice2``'s walk request stage (``above_q`` in ``atu_slice_pages``)

@@ -37,10 +37,13 @@ The slice's figures come from run S: `make signoff NUM_THREADS=7` on a clean clo
 
 `atu_top` is not signed off. On run Q's build every check passes except drc, whose two marker classes stand in `signoff/pending`: the tool's M4.W.3 row (below) and one V1.S.2 marker. The flat timing, skew, slew and insertion of the top with four slices pass the own checks. Two own checks miss: trunk clock wire below the assigned layers at both levels, and at the top six tree buffers that drive nothing.
 
-What changed to get here (this session):
+What changed to get here (this session, 2026-12-26 to 27):
 
-- The top's global route ended at -21.0 ps in run M, one path through a BUFx2 left on 21.7 fF after the hold repair's reroute. A last sizing-only setup pass after that reroute (2816834) took it to +15.4 ps.
-- The routed ECO runs a fourth round (a0c7b8f), which took run N's last slice slew to none in trial 4; in run Q both levels ended with no slew.
+- The routed ECO's hold repair uses only HB1xp67 and keeps the ECO's 5 ps setup margin (8477436). In trial topR its HB4xp67 cells on a neighbor-bus input took setup from +15.1 ps (estimated) to -7.6 ps once routed; in trial topS, on the same database, the second round came to +16.0 ps.
+- Clock tree buffers that the balancing leaves without a load are removed (e941769): run S's top tree removed the six that run Q's top kept.
+- The top's V1.S.2 marker: mirroring its clock gate left it (trial topV); moving the gate one site east on run Q's routed top removed it (trial topX). The first routed ECO round now moves the cells named in `nudge_cells` (f3a3a81), after run S had started; no full run has used it yet.
+- The slice's trunk wire below M5 comes from the global router, which gave `clknet_4_10__leaf_core_clk` 40 M4 guides in run Q; without `pin_access` before it (trial topY) another 16-load trunk net took its place (51.4 um at route). Not changed.
+- Earlier in the session: a sizing-only setup pass after the top's hold repair at global route (2816834) and a fourth routed ECO round (a0c7b8f), both in run Q.
 
 Every miss stands in `signoff/pending` with its figure and run. The bench has twelve runs and passes at both levels. In run Q signoff's coverage check measures 99.5% of lines and 99.6% of branches in the slice and 99.7% and 99.7% at the top; the mutant draws catch 30 of 30 and 17 of 20 (slice) and 28 of 30 and 20 of 20 (top) (`doc/verification.rst`). `doc/design_review.rst` gives the review findings with the test or run that covers each.
 

@@ -658,3 +658,33 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - 0
      - \-
      - :doc:`route`
+   * - 01:59 run S, top at global route (tree buffers without a load removed)
+     - top
+     - global route
+     - +15.1
+     - 0.0
+     - +2.4
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 03:30 run S, top after its first ECO round
+     - top
+     - ECO
+     - +14.1
+     - 0.0
+     - -2.1
+     - 0
+     - 0
+     - \-
+     - :doc:`route`
+   * - 04:46 run S, top after its second ECO round
+     - top
+     - ECO
+     - +9.9
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - \-
+     - :doc:`route`

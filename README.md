@@ -55,7 +55,7 @@ The graded SS views are written from the nominal SS model by applying the grade'
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`, with the hand-off views that run Q's `make signoff` built from a0c7b8f and collected with `make handoff` into `build/handoff/atu_slice` and `build/handoff/atu_top` (2026-12-26, 21:06 UTC, 14 files a level with a manifest naming commit a0c7b8f; signoff 1.6d). The commits after a0c7b8f change the pending list, the records and the documents, and no file that the build reads. `make ci` passed 11 of 11 on a clean clone of that commit with an empty HOME (6 cores, 21:44 to 21:59 UTC), and `make model` ended with no error found on the same model files (`doc/models.rst`). Since the tag, `flow/pnr/cts/balance.tcl` also removes clock tree buffers that the balancing leaves without a load (run Q's top kept six); no full run has used it yet. `atu_slice` is signed off (SIGNOFF PASS under `--release`). `atu_top` is **not signed off**: its release run fails on drc alone, on the two open rows below; everything else passed. The open rows of `signoff/pending` are:
+Release 1.0 is the commit tagged `release-1.0`, with the hand-off views that run Q's `make signoff` built from a0c7b8f and collected with `make handoff` into `build/handoff/atu_slice` and `build/handoff/atu_top` (2026-12-26, 21:06 UTC, 14 files a level with a manifest naming commit a0c7b8f; signoff 1.6d). The commits after a0c7b8f change the pending list, the records and the documents, and no file that the build reads. `make ci` passed 11 of 11 on a clean clone of that commit with an empty HOME (6 cores, 21:44 to 21:59 UTC), and `make model` ended with no error found on the same model files (`doc/models.rst`). Since the tag, `flow/pnr/cts/balance.tcl` also removes clock tree buffers that the balancing leaves without a load (run Q's top kept six; run S's tree removed them), the routed ECO bounds its hold repair (8477436), and its first round moves the V1.S.2 clock gate one site (f3a3a81, not yet in a full run). Run S rebuilt both levels on 8477436 from an empty build folder; its slice is signed off, and its top was still in its routed ECO rounds when this was written, so release 1.0 stays on run Q's build. `atu_slice` is signed off (SIGNOFF PASS under `--release`). `atu_top` is **not signed off**: its release run fails on drc alone, on the two open rows below; everything else passed. The open rows of `signoff/pending` are:
 
 - `own_clock_layers_atu_slice`: 66.4 um of clock trunk wire below M5 in run Q (make signoff from an empty build on a0c7b8f, slice of 18:31 UTC on 2026-12-26; 148.1 um of pin access besides; 64.9 um in run N, 128.2 um in run I), on 13 nets, most of it on M4 hops between the 16 BUFx10 leaf buffers of clknet_4_10__leaf_core_clk (31.0 um) and on clknet_repeat_18 (11.7 um); both are pure trunk nets with signal type CLOCK (read in run N's database), which the global router's clock layer range covers; the M4 pieces are hops of 1 to 6 um between buffers a few um apart (read in run N's report), whose cause in the detailed router was not traced; neither router here takes a layer range for one net
 - `own_clock_layers_atu_top`: 441.9 um of clock trunk wire below M6 in run Q (make signoff from an empty build on a0c7b8f, top of 21:04 UTC on 2026-12-26; 160.3 um of pin access besides; 432.9 um in run I), on M3 to M5, most on clknet_block_1 (73.1 um on M5 in three pieces, a pure trunk net) and clknet_leaf_21_core_clk_regs (59.0 um, 46.3 um of it on M3; 10 registers and one buffer among its loads, and the global router gives a clock net with register loads the signal layers); and 6 tree buffers that drive nothing (wire37195, wire37200, max_length37203, wire37204, wire37210, wire37213, the wire buffers of the tree's repair, without loads from the tree stage on; run I had 5), not yet traced to the step that takes their loads; neither router here takes a layer range for one net

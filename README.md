@@ -35,7 +35,7 @@ The slice's figures come from run S: `make signoff NUM_THREADS=7` on a clean clo
 
 `atu_slice` is signed off: run S's slice, built from an empty build folder by `make signoff` on 8477436, passes every check of signoff inside `make signoff` itself (SIGNOFF PASS, 28 checks; lock is compared only outside the build) and under `--release` (SIGNOFF PASS, 29 checks). Run Q's slice had passed under `--release` after a stale pending row was removed; run S is the first slice that `make signoff` signed off by itself.
 
-`atu_top` is not signed off. Run S's top, the first full run with the changes above, ended its four routed ECO rounds at setup +14.2 ps and hold +3.8 ps at FF with no slew and no routing violation (final database 06:21 UTC). Its first three rounds each stopped once on a flop pin without an access point (DRT-1231), and the ECO's retry in the same session left 593, 77 and 101 routing violations, which the fourth round, with no stop, cleared (`runs/route.rst`, Run S's top). Its sign-off was running when this was written. On run Q's build every check passes except drc, whose two marker classes stand in `signoff/pending`: the tool's M4.W.3 row (below) and one V1.S.2 marker. The flat timing, skew, slew and insertion of the top with four slices pass the own checks. Two own checks miss: trunk clock wire below the assigned layers at both levels, and at the top six tree buffers that drive nothing.
+`atu_top` is not signed off. Run S's top, the first full run with the changes above, ended its four routed ECO rounds at setup +14.2 ps and hold +3.8 ps at FF with no slew and no routing violation (final database 06:21 UTC). Its first three rounds each stopped once on a flop pin without an access point (DRT-1231), and the ECO's retry in the same session left 593, 77 and 101 routing violations, which the fourth round, with no stop, cleared (`runs/route.rst`, Run S's top). Its sign-off inside `make signoff` is SIGNOFF FAIL: setup -1.4 ps at SS on two neighbor-bus inputs and port skew 76.3 ps on the bus output stage (run Q: +15.6 ps and 26.7 ps), drc open on its two rows (`runs/route.rst`, Run S's top sign-off). Release 1.0 therefore stays on run Q's top. On run Q's build every check passes except drc, whose two marker classes stand in `signoff/pending`: the tool's M4.W.3 row (below) and one V1.S.2 marker. The flat timing, skew, slew and insertion of the top with four slices pass the own checks. Two own checks miss: trunk clock wire below the assigned layers at both levels, and at the top six tree buffers that drive nothing.
 
 What changed to get here (this session, 2026-12-26 to 27):
 

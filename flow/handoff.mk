@@ -27,12 +27,12 @@ handoff: $(foreach level,$(LEVEL),handoff-$(level))
 
 .PHONY: handoff
 
-# The graded views' generator on the slice's abstract model (both sides must be written), and on a copy
+# The graded views' generator on the slice's abstract model (every side must be written), and on a copy
 # without its max_clock_tree_path arc, which it must refuse.
 HANDOFF_TEST := build/handoff_selftest
 handoff-selftest: build/atu_slice/atu_slice_ss.lib
 	rm -rf $(HANDOFF_TEST); mkdir -p $(HANDOFF_TEST)
-	for side in late early; do \
+	for side in late early setup; do \
 	  $(OWN_PYTHON) scripts/handoff/graded_liberty.py --nominal build/atu_slice/atu_slice_ss.lib \
 	    --grade constraints/long_life.sdc --side $$side --out $(HANDOFF_TEST)/atu_slice_ss_$$side.lib || exit 1; \
 	done

@@ -13,12 +13,20 @@ SLICE_VIEWS := build/atu_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/atu_slice_ss.lib $(SLICE_VIEWS)/atu_slice_tt.lib $(SLICE_VIEWS)/atu_slice_ff.lib \
   $(SLICE_VIEWS)/atu_slice.gds
 
+# The top's flow times the slices at SS with a copy of their view whose setup constraints carry the
+# grade (scripts/handoff/graded_liberty.py --side setup). The SDC grades a view's delay arcs but none of
+# its timing checks, so through the nominal view setup at a slice's inputs read up to 56 ps better than
+# flat timing (run Y: u_slice3/cfg_addr[6], +52.5 ps through the view and -3.4 ps flat, behind two of
+# the slice's own hold buffers). The copy is the flow's alone: the top's views, the hand-off and
+# sign-off read the nominal view.
+SLICE_SETUP_LIB := build/atu_slice/atu_slice_ss_setup.lib
+
 route_env = $(call pnr_env,$(1)) $(if $(filter atu_top,$(1)),BLOCK_LEFS=$(SLICE_VIEWS)/atu_slice.lef \
-  BLOCK_LIBS_SLOW=$(SLICE_VIEWS)/atu_slice_ss.lib BLOCK_LIBS_TYPICAL=$(SLICE_VIEWS)/atu_slice_tt.lib \
+  BLOCK_LIBS_SLOW=$(SLICE_SETUP_LIB) BLOCK_LIBS_TYPICAL=$(SLICE_VIEWS)/atu_slice_tt.lib \
   BLOCK_LIBS_FAST=$(SLICE_VIEWS)/atu_slice_ff.lib BLOCK_GDS=$(SLICE_VIEWS)/atu_slice.gds)
 
 route_common = $(call pnr_common,$(1)) build/grade/cts.tcl $(PNR)/corners.tcl $(PNR)/report_stage.tcl \
-  $(if $(filter atu_top,$(1)),build/atu_slice/.views.sha256)
+  $(if $(filter atu_top,$(1)),build/atu_slice/.views.sha256 $(SLICE_SETUP_LIB))
 
 route_picture = $(PYTHON_EXE) $(PNR)/picture.py build/$(1)/$(2).def build/$(1)/$(2).png $(PLATFORM_DIR) \
   $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef)
@@ -35,7 +43,7 @@ routed_stamp = build/$(1)/.$(if $(filter $(1),$(ECO_LEVELS)),eco4,route).sha256
 
 define route_level
 # clock tree, and repair at SS and FF
-build/$(1)/.cts.sha256: build/$(1)/3_place.odb $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef) FORCE
+build/$(1)/.cts.sha256: build/$(1)/3_place.odb $(if $(filter atu_top,$(1)),$(SLICE_VIEWS)/atu_slice.lef $(SLICE_SETUP_LIB)) FORCE
 	@$$(STAMP) $$@ build/$(1)/.place.sha256 $$(call route_common,$(1)) $(PNR)/cts.tcl \
 	  $(addprefix $(PNR)/cts/,groups.tcl split.tcl branches.tcl sinks.tcl tree.tcl gates.tcl balance.tcl rounds.tcl slew.tcl \
 	    repair.tcl) \
@@ -119,7 +127,8 @@ build/$(1)/.views.sha256: build/$(1)/6_final.gds FORCE
 build/$(1)/views/$(1).lef: build/$(1)/.views.sha256
 	mkdir -p build/$(1)/views
 	for view in lef func shift slow typical fast; do \
-	  $$(call route_env,$(1)) VIEW=$$$$view $$(OPENROAD) $(PNR)/views.tcl > build/$(1)/views/$$$$view.log 2>&1 \
+	  $$(call route_env,$(1)) $(if $(filter atu_top,$(1)),BLOCK_LIBS_SLOW=$(SLICE_VIEWS)/atu_slice_ss.lib) \
+	    VIEW=$$$$view $$(OPENROAD) $(PNR)/views.tcl > build/$(1)/views/$$$$view.log 2>&1 \
 	    || { tail -20 build/$(1)/views/$$$$view.log; exit 1; }; \
 	done
 	ls -l build/$(1)/views
@@ -131,3 +140,7 @@ endef
 $(foreach level,$(LEVEL),$(eval $(call route_level,$(level))))
 
 $(SLICE_VIEW_FILES): build/atu_slice/views/atu_slice.lef
+
+$(SLICE_SETUP_LIB): $(SLICE_VIEWS)/atu_slice_ss.lib constraints/long_life.sdc scripts/handoff/graded_liberty.py
+	$(OWN_PYTHON) scripts/handoff/graded_liberty.py --nominal $(SLICE_VIEWS)/atu_slice_ss.lib \
+	  --grade constraints/long_life.sdc --side setup --out $@

@@ -14,6 +14,11 @@ library of one corner (OpenSTA: read_liberty -max and read_liberty -min):
          takes Ec; a hold constraint H becomes Ed*H + (L - Ed)*c, since its clock part is late and
          its data part early.
 
+  setup  for the top's own flow (not handed off): the setup constraints alone are graded as in late,
+         and every other arc stays nominal, because the flow's SDC grades delay arcs of the view but
+         no timing check. Read as the slow corner's view, it makes the flow time setup at a slice's
+         inputs with the grade that flat timing applies inside the slice.
+
 Here c is the level's maximum clock tree path for the related clock (its max_clock_tree_path arc,
 the larger of rise and fall). A model arc does not say which register's clock it holds, so c is
 bounded by the largest, which errs on the pessimistic side in every formula above. Both files carry
@@ -131,6 +136,8 @@ def grade_model(text, grade, side):
     counts = dict.fromkeys(sorted(KNOWN_TYPES), 0)
     for start, end, kind, related in groups:
         counts[kind] += 1
+        if side == "setup" and kind != "setup_rising":
+            continue
         if kind in ("min_clock_tree_path", "max_clock_tree_path"):
             factor = {"min_clock_tree_path": early_clock, "max_clock_tree_path": late}[kind]
             function = (lambda value, factor=factor: factor * value)
@@ -173,7 +180,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--nominal", required=True, help="nominal SS model from write_timing_model")
     parser.add_argument("--grade", required=True, help="the grade's SDC (constraints/long_life.sdc)")
-    parser.add_argument("--side", required=True, choices=("late", "early"))
+    parser.add_argument("--side", required=True, choices=("late", "early", "setup"))
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:

@@ -339,9 +339,15 @@ paths in trial top5, and both were changed:
   times ``atu_top`` with the slices' nominal views keeps these lines; in a flat netlist they land on
   hierarchical pins and have no effect.
 - Setup at the slices' inputs is read optimistically through the views in the same way, by about
-  0.11 S + 0.22 c for a setup constraint S and the slice's clock tree c (the grading below). No
-  uncertainty covers that without failing paths that pass flat, so the flat check judges those paths
-  (+4.5 ps worst in run T, ``u_ring_core.address_q[6]`` into ``u_slice3``).
+  0.11 S + 0.22 c for a setup constraint S and the slice's clock tree c (the grading below): in run Y
+  ``u_slice3/cfg_addr[6]`` read +52.5 ps through the view and -3.4 ps flat (two of the slice's own
+  hold buffers sit at that input). No uncertainty covers that without failing paths that pass flat,
+  since the error runs from 0 to 160 ps pin by pin. The top's own flow therefore times the slices at
+  SS with a copy of the view whose setup constraints are graded as in the late view below, every
+  other arc nominal (``graded_liberty.py --side setup``, from 9f61c4f); that bound read -13.7 ps on
+  the same pin. The hand-off SDC, the top's views and sign-off keep the nominal view, and the flat
+  check judges these paths. A chip that times ``atu_top`` through the slices' nominal views should
+  do the same, or read the graded late view for setup.
 
 The chip can time ``atu_top`` with these models and apply the grade from ``long_life.sdc`` to the
 block's cells in its own SDC, or read the graded SS views below and apply no grade to the block.

@@ -105,7 +105,7 @@ late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register i
      - 281 to 403 ps (run T)
    * - insertion delay, SS, late derate 1.11
      - 660 ps
-     - 444.5 ps at most (project's clock tree check, run Y; run W 448.1 ps, run Q 446 ps)
+     - 447.8 ps at most (project's clock tree check, run AA; run Y 444.5 ps, run W 448.1 ps, run Q 446 ps)
    * - insertion delay, SS, early clock derate 0.89
      - 530 ps
      - not measured
@@ -114,14 +114,15 @@ late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register i
      - 187 to 351 ps (run T)
    * - skew, every ``core_clk`` register
      - 100 ps
-     - 99.4 ps at SS and 78.1 ps at FF (run Y); run W 101.0 ps, run T 99.4 ps, run Q 83.4 ps at SS
+     - 101.2 ps at SS and 77.8 ps at FF (run AA, over the limit by 1.2 ps); run Y 99.4 ps, run W 101.0 ps, run T 99.4 ps, run Q 83.4 ps at SS
 
 The ranges come from run T (``make signoff NUM_THREADS=7 TOP_THREADS=12`` on a clean clone of 315dd82 from
 an empty build folder, 2026-12-27, the top's final database of 13:28 UTC after four ECO rounds): the
 flow's report of that database, which counts the slices' registers through the clock tree paths of
-their timing views. The derated figure and the skew come from the project's clock tree check on run Y's
-build (13ba536, 2026-12-28), which times the top flat with the four slices: registers from 301.0 ps
-(``u_walker.directory_valid_q[228]``) to 400.5 ps (``u_slice1/s3_payload_q[81]``) at SS without derates,
+their timing views. The derated figure and the skew come from the project's clock tree check on run AA's
+build (9f61c4f, 2026-12-28), which times the top flat with the four slices: registers from 302.2 ps
+(``u_walker.directory_valid_q[234]``) to 403.4 ps (``u_slice1/s3_payload_q[81]``) at SS without derates
+(run Y: 301.0 ps to 400.5 ps),
 198.5 to 276.6 ps at FF. The skew passes by 0.6 ps only, and run W's missed by 1.0 ps. The top's tree aims its registers at the midpoint of the slice view's shortest
 and longest clock tree paths, which leaves the walker's directory registers earliest; a chip that
 balances against this block should take the flat range above. In run I the skew was 105.2 ps at SS, its latest register one of the slice's

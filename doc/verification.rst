@@ -436,6 +436,13 @@ items, and in the top's second sign-off run on the same build (02:54 to 03:20 UT
 99.7% of branches, 28 of 30 of the whole draw and 20 of 20 of the control draw. ``.ci/run`` (``make
 ci``) passed 11 of 11 on a clean clone of 2c086af with an empty HOME (12 cores, 03:02 to 03:13 UTC).
 
+Run AA (``make signoff NUM_THREADS=7 TOP_THREADS=12`` from an empty build folder on 9f61c4f, 04:14 to
+07:49 UTC on 2026-12-28, straight through, the same RTL and bench) gave the slice fifteen of fifteen
+bench items, 99.5% of lines and 99.6% of branches, 30 of 30 of the whole draw and 17 of 20 of the
+control draw, and the top sixteen of sixteen bench items, 99.7% of lines and 99.7% of branches, 28 of
+30 and 20 of 20, in the sign-offs inside ``make signoff``; the release runs on the same build read
+the same. ``make model`` on a clean clone of f991004 (07:27 UTC) found no error in its four runs.
+
 Top survivors 5 and 17 are the kinds described above (a reset value that the first cycle overwrites, and
 a way SRAM's output while it is idle), now at other numbers because the draw is new. Survivor 109 is new.
 It holds the rotation register of ``u_slice2``'s walk request stage (``above_q`` in ``atu_slice_pages``)

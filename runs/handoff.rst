@@ -213,3 +213,20 @@ which changes no file that the build reads, so the manifests name that commit::
 Their clock layer reports give 66.4 um (slice) and 514.2 um (top) below the assigned layers. The top's
 SDC views carry 41 ps of hold uncertainty on the slices' clock pins. These views are not declared a
 release; release 1.0 stays on run Q's.
+
+Run AA's views were built by its ``make signoff`` on 9f61c4f (2026-12-28, 04:14 to 07:49 UTC, straight
+through), and they are the views of release 1.1::
+
+   handoff atu_slice: 14 files in build/handoff/atu_slice, commit 9f61c4f18313 (clean), clock layers FAIL
+   handoff atu_top: 14 files in build/handoff/atu_top, commit 9f61c4f18313 (clean), clock layers FAIL
+
+   # level	atu_top
+   # commit	9f61c4f18313d251a69cd63cb37dd1e4fe17a075 (clean)
+   # build	/var/cache/rowlock-atu/run_AA/build
+   # clock layers	FAIL
+   file	bytes	sha256	stage
+   atu_top.gds	145693760	9f1601cb...	final-atu_top, copied by views-atu_top
+
+Their clock layer reports give 66.4 um (slice) and 414.3 um (top) below the assigned layers. The
+top's Liberty views are written with the slices' nominal views; the setup-graded copy that the top's
+flow reads (``build/atu_slice/atu_slice_ss_setup.lib``) is not handed off.

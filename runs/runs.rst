@@ -918,3 +918,73 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - 0
      - \-
      - :doc:`route`
+   * - 04:17 trial topZ1 (setup-graded slice view), top after detailed route
+     - top
+     - route
+     - -6.6
+     - -6.6
+     - -7.3
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 05:20 trial topZ1, top final
+     - top
+     - final
+     - +15.2
+     - 0.0
+     - +4.3
+     - 0
+     - 0
+     - \-
+     - :doc:`route`
+   * - 04:30 trial topZ2 (blocks' clock branch 8 um off the slices), top global route
+     - top
+     - global route (stopped, FLW-0141)
+     - +15.0
+     - 0.0
+     - -2.4
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 05:20 run AA (9f61c4f), slice final
+     - slice
+     - final
+     - +6.2
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 4577
+     - :doc:`route`
+   * - 05:35 run AA, top after global route
+     - top
+     - global route
+     - +15.0
+     - 0.0
+     - +3.2
+     - 0
+     - \-
+     - 3551
+     - :doc:`route`
+   * - 05:54 run AA, top after detailed route
+     - top
+     - route
+     - +0.2
+     - 0.0
+     - -4.4
+     - 0
+     - 0
+     - 3551
+     - :doc:`route`
+   * - 07:09 run AA, top final
+     - top
+     - final
+     - +15.3
+     - 0.0
+     - +5.4
+     - 0
+     - 0
+     - 3565
+     - :doc:`route`

@@ -52,7 +52,7 @@ The graded SS views are written from the nominal SS model by applying the grade'
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`, with the hand-off views that run AA's `make signoff` built from 9f61c4f, straight through from a clean checkout and an empty build folder, and collected by that run's `make handoff` into `build/handoff/atu_slice` and `build/handoff/atu_top` (2026-12-28, 07:12 UTC, 14 files a level with a manifest naming commit 9f61c4f; signoff 1.6d; `runs/handoff.rst`). The commits after 9f61c4f change the records, the documents and the pending list, and no file that the build reads. `signoff run --release` on run AA's build: `atu_slice` SIGNOFF PASS, 29 checks; `atu_top` 29 checks passed and drc failed on the tool's M4.W.3 row alone (1,345 markers, all on the slices' SRAM supply-pin vias), since a release run takes no pending row (`runs/route.rst`, Release 1.1). `make model` found no error at f991004. `.ci/run` result on the tagged commit: see Building and testing.
+Release 1.1 is the commit tagged `release-1.1`, with the hand-off views that run AA's `make signoff` built from 9f61c4f, straight through from a clean checkout and an empty build folder, and collected by that run's `make handoff` into `build/handoff/atu_slice` and `build/handoff/atu_top` (2026-12-28, 07:12 UTC, 14 files a level with a manifest naming commit 9f61c4f; signoff 1.6d; `runs/handoff.rst`). The commits after 9f61c4f change the records, the documents and the pending list, and no file that the build reads. `signoff run --release` on run AA's build: `atu_slice` SIGNOFF PASS, 29 checks; `atu_top` 29 checks passed and drc failed on the tool's M4.W.3 row alone (1,345 markers, all on the slices' SRAM supply-pin vias), since a release run takes no pending row (`runs/route.rst`, Release 1.1). `make model` found no error at f991004. `.ci/run` passed 11 of 11 on the tagged commit d4e0cad with an empty HOME.
 
 `atu_slice` is signed off. `atu_top` is **not signed off**: besides the tool's drc row, the own flat clock skew misses by 1.2 ps and the clock trunk layers miss at both levels. Release 1.0 (tag `release-1.0`, run Q's build from a0c7b8f, 2026-12-26) is replaced: its top failed drc on two rows then (M4.W.3 and V1.S.2), and runs S to Y rebuilt both levels since (`runs/route.rst`). The open rows of `signoff/pending` are:
 
@@ -73,7 +73,7 @@ Release 1.1 is the commit tagged `release-1.1`, with the hand-off views that run
 ## Building and testing
 
 - `make` builds both levels and the hand-off views under `build/`.
-- `make ci` runs the checks that run on every change, and is the test command that `.ci/run` calls. It passed 11 of 11 on a clean clone of 2c086af (run Y's flow, 13ba536, with a corrected comment in `flow/pnr/atu_top.tcl` and run Y's records) with an empty HOME (12 cores, 03:02 to 03:13 UTC on 2026-12-28, beside the top's second sign-off run); the commits after it change records, documents and the pending list only.
-- `make signoff` rebuilds every level from a clean checkout to GDS and runs `signoff` and the project's own checks. It takes hours: run W, with `NUM_THREADS=7 TOP_THREADS=12`, had the slice signed off about 1 h 15 min after its start and ended 2 h 46 min after it, since routed ECO rounds that change nothing skip their detailed route. `NUM_THREADS` sets the slice's threads and each sign-off's jobs, `TOP_THREADS` (default `NUM_THREADS`) the top's layout threads; each level repeats its placement and tree exactly at a fixed count, while the detailed router does not repeat exactly (run T's slice against run S's).
+- `make ci` runs the checks that run on every change, and is the test command that `.ci/run` calls. `.ci/run` passed 11 of 11 on a clean clone of d4e0cad (release 1.1: run AA's flow, 9f61c4f, with run AA's records) with an empty HOME (12 cores, 08:35 to 08:46 UTC on 2026-12-28); the commits after it change records and documents only.
+- `make signoff` rebuilds every level from a clean checkout to GDS and runs `signoff` and the project's own checks. It takes hours: run AA, with `NUM_THREADS=7 TOP_THREADS=12`, had the slice's final database 1 h 06 min after its start and the slice signed off while the top was routed, and ended 3 h 35 min after it (run W 2 h 46 min, with fewer non-idle ECO rounds at the top). `NUM_THREADS` sets the slice's threads and each sign-off's jobs, `TOP_THREADS` (default `NUM_THREADS`) the top's layout threads; each level repeats its placement and tree exactly at a fixed count, while the detailed router does not repeat exactly (run T's slice against run S's).
 - `make handoff` collects each level's views into `build/handoff/LEVEL/` with a manifest (`make signoff` runs it too).
 - `make model` runs the Murphi models.

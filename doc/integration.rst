@@ -122,8 +122,7 @@ flow's report of that database, which counts the slices' registers through the c
 their timing views. The derated figure and the skew come from the project's clock tree check on run AA's
 build (9f61c4f, 2026-12-28), which times the top flat with the four slices: registers from 302.2 ps
 (``u_walker.directory_valid_q[234]``) to 403.4 ps (``u_slice1/s3_payload_q[81]``) at SS without derates
-(run Y: 301.0 ps to 400.5 ps),
-198.5 to 276.6 ps at FF. The skew passes by 0.6 ps only, and run W's missed by 1.0 ps. The top's tree aims its registers at the midpoint of the slice view's shortest
+(run Y: 301.0 ps to 400.5 ps), a skew of 101.2 ps at SS and 77.8 ps at FF. The skew misses its limit by 1.2 ps. The top's tree aims its registers at the midpoint of the slice view's shortest
 and longest clock tree paths, which leaves the walker's directory registers earliest; a chip that
 balances against this block should take the flat range above. In run I the skew was 105.2 ps at SS, its latest register one of the slice's
 walk-port registers behind ``u_pages.u_wk_gate``; with that gate moved to its registers (de6c15c) they

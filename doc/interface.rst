@@ -28,12 +28,14 @@ The two resets are independent:
    * - core reset
      - Every request in flight and parked, the page slots, the cache's valid bits, the key table's and the
        directory's valid bits, the walker, the counters and the core side of the ring node. ``rq_ready``
-       is low and ``tr_valid`` is low from the sixth core cycle after the pin falls (synchronizer, the
-       slice's reset register and the registered ready) until the slice has left reset.
-       No request that was accepted before or during the reset leaves.
+       is low and ``tr_valid`` is low from the sixth or seventh core cycle after the pin falls
+       (synchronizer, the slice's reset register and the registered ready) until the slice has left
+       reset. No request that was accepted before or during the reset leaves.
      - The neighbor bus and the ring side of the ring node. A ring access to this node is answered with
        status RESET while the core is in reset, and an access that was crossing when the core reset
-       started is answered with RESET. A write answered with RESET may or may not have taken effect.
+       started is answered with RESET, unless the core side had already performed it, in which case it
+       may be answered normally, with its result from before the reset. A write answered with RESET may
+       or may not have taken effect.
    * - ring reset
      - The ring side of the ring node: the flit pipeline, the access it holds and its pending answer.
        ``ring_out_valid`` is low during the reset and flits that arrive are dropped.
@@ -255,9 +257,13 @@ different flows, and between slices, is free.
 
 The hit latency is counted from the edge at which the sender launches the request to the edge at which the
 ALU captures the translation. It is exactly 6 cycles when the translation is cached or its page slot is
-filled, its flow has nothing parked and no replay takes the output in that cycle: a request launched at
-edge 0 is captured by the slice at edge 1 and by the ALU at edge 6. With such traffic on every lane, each
-slice delivers one translation per cycle, four per cycle in total.
+filled, or its key fails, its flow has nothing parked, no replay takes the output in that cycle and no
+operation takes its place in the pipeline: a request launched at edge 0 is captured by the slice at
+edge 1 and by the ALU at edge 6. With such traffic on every lane, each slice delivers one translation per
+cycle, four per cycle in total. No other latency is bounded. Under input in every cycle, each operation
+that takes a request's place leaves that request to be looked up again later, one at a time, so a backlog
+drains only when the lane has free cycles. A request and the later requests of its flow were seen to wait
+about 1,900 cycles with misses of 4 requests in every 1,500.
 
 A request that misses is parked and leaves when its fill has arrived and every older request of its flow
 has left. Requests of other flows keep passing. ``rq_ready`` drops only when the 32-entry miss queue of the
@@ -284,11 +290,16 @@ Where a request meets a table change, the outcome is as follows:
    * - a key-table write to its slice
      - A request accepted before the write's ring answer leaves ``ring_out`` is checked against either
        the old or the new entry. The answer is sent only when every request accepted before the write has
-       left the slice, so every request accepted after the answer sees the new entry.
+       left the slice, so every request accepted after the answer sees the new entry. The answer may also
+       wait for requests accepted after the access, up to the cycle in which the operation takes its turn
+       in the pipeline. No other bound is given.
    * - an invalidation of its slice
      - A request accepted before the answer uses either the old or the new mapping. The answer is sent only
        when every request accepted before the invalidation has left. A request accepted after the answer
-       never uses a translation from before the invalidation.
+       never uses a translation from before the invalidation. The answer may also wait for requests
+       accepted after the access, up to the cycle in which the operation takes its turn in the pipeline.
+       No other bound is given. An invalidation can make the slice walk a page again, also when no
+       request is left waiting for that walk, and the walk counter counts each such walk.
    * - a directory or leaf write
      - A walk performed after the write's answer reads the new entry. Cached translations are unchanged
        until the slice is invalidated.
@@ -340,8 +351,8 @@ requests to the three other ways, starting with the one that shares the pair, ma
 victim whatever the tree held before.
 
 A fill is written into the cache some cycles after it arrives, in a cycle in which the slice gets no new
-request. Under full-rate traffic a cache write, key write or invalidation waits 64 cycles and then takes
-the place of a request, whose lookup comes later. The order above is therefore exact for a request that
+request. Under full-rate traffic a cache write, key-table read or write, invalidation or relookup waits
+64 cycles and then takes the place of a request, whose lookup comes later. The order above is therefore exact for a request that
 meets no pending cache write to its set and follows a cycle without a request within the last 64 cycles
 of its lane. Otherwise the order in which the request and the writes use the tree is free, and so is the
 way that a second pending write to the set takes. Every write has been made when all requests of the
@@ -443,7 +454,7 @@ a core reset reads as invalid.
    * - 0x4101 + 0x1000 s
      - hits of slice s
      - read, write clears
-     - requests that left without a walk with status OK
+     - requests that left with status OK, except those that waited in a page slot for its fill
    * - 0x4102 + 0x1000 s
      - walks of slice s
      - read, write clears
@@ -570,6 +581,9 @@ ports, and three interfaces on its east edge connect it to the top. All are in `
      - 1, 8, 8
      - scan chains
 
+While ``rst_n`` is low, ``rq_ready``, ``tr_valid``, ``wk_valid`` and ``cfg_done`` are low from the first
+edge at which it is sampled low.
+
 A walk request transfers on an edge at which ``wk_valid`` and ``wk_ready`` are both high. The slice holds
 ``wk_vpn`` and ``wk_slot`` stable while ``wk_valid`` waits. Every walk request gets exactly one fill, a
 one-cycle ``fl_valid`` pulse with the same slot. Fills to one slice come back in the order of its walk
@@ -580,6 +594,9 @@ requests, after any number of cycles. ``fl_status`` is OK, PAGE_FAULT or ECC_ERR
 with a one-cycle ``cfg_done`` pulse. The slice registers ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` at its edge, so the earliest answer (a counter, the occupancy or an error) has ``cfg_done``
 high in the second cycle after ``cfg_valid``. A counter read returns the count of the cycle after
-``cfg_valid``, and a counter write clears the counter at the end of that cycle. ``cfg_addr`` is the low 12 bits of the ring address (key entries at
-0x000 to 0x03F, invalidate at 0x100, counters at 0x101 to 0x105). ``cfg_status`` is 0 (OK) or 2 (ERROR),
+``cfg_valid``, and a counter write clears the counter at the end of that cycle. An event counts at the edge
+at which its translation leaves on ``tr_`` or its walk request transfers, and a clearing write keeps an
+event of its own cycle. ``cfg_addr`` is the low 12 bits of the ring address (key entries at 0x000 to 0x03F,
+invalidate at 0x100, counters at 0x101 to 0x105). Other addresses, which the top never sends, are answered
+with ERROR at the earliest answer. ``cfg_status`` is 0 (OK) or 2 (ERROR),
 and ``cfg_rdata`` is the read data (0 for a write).

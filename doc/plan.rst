@@ -97,8 +97,8 @@ invalidation clears the cache in one cycle. At most one way of a set may match, 
 The decision in S3
 ~~~~~~~~~~~~~~~~~~
 
-A request goes out in S3 when it hits, in the cache or in a filled page slot, and its flow has nothing
-parked. Otherwise it parks in the miss queue behind the youngest parked request of its flow, in one of
+A request goes out in S3 when it hits, in the cache or in a filled page slot, or fails its key check, and
+its flow has nothing parked. Otherwise it parks in the miss queue behind the youngest parked request of its flow, in one of
 three states:
 
 - *ordered*: it hit, or failed its key check, but its flow had something parked. It keeps its finished
@@ -153,8 +153,8 @@ becomes waiting. It keeps its queue entry throughout, so it never writes the que
 Table writes and the S1 port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three kinds of operation wait for S1 besides requests: cache writes from good fills, key-table writes and
-invalidations from the ring, and relookups. They take S1, oldest first, in cycles with no new request. One
+Three kinds of operation wait for S1 besides requests: cache writes from good fills, key-table reads and
+writes and invalidations from the ring, and relookups. They take S1, oldest first, in cycles with no new request. One
 that has waited 64 cycles takes S1 anyway, and the request that it displaces from S0 goes down S1 to S3
 beside it without a lookup. That request parks slotless in its own S3 cycle, behind any older request of
 its flow, and gets its lookup later as a flow head.

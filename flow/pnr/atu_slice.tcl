@@ -27,6 +27,13 @@ set slew_margin 10
 set setup_margin 0
 set max_utilization 70
 
+# timing
+# Port delays take signoff's reference pins in the sessions with both corners (align_reference_pins,
+# common.tcl). With the inputs' early budgets below 0 ps, the two-corner pin put the slice's hold repair
+# about 20 ps short at its inputs: on a slice tree with a -20 ps budget on rq_data the flow read hold
+# at FF met at its inputs and a session of the fast corner alone -22.1 ps (rq_data[88]).
+set align_port_references 1
+
 # scan
 set scan_chains {core_clk 8}
 set scan_direction south

@@ -29,8 +29,7 @@ set nudge_cells [list {u_neighbor_bus.gen_group\[7\].u_stage1_gate.u_icg} 1]
 
 # timing
 # Port delays take signoff's reference pins in the sessions with both corners (align_reference_pins,
-# common.tcl). The slice leaves them as the SDC resolves them, since its sign-off passed without
-# (+5.0 ps of setup and hold in run W, +7.65 and +5.02 ps in run Y).
+# common.tcl), as in the slice.
 set align_port_references 1
 
 # placement

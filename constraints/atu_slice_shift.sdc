@@ -22,11 +22,13 @@ set_load 15 [get_ports {tr_valid tr_data* wk_valid wk_vpn* wk_slot* cfg_done cfg
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# every port, 40% of the period each side; inputs may change 70 ps before the mean arrival, as in the
-# functional mode (constraints/atu_slice_func.sdc, reset)
+# every port, 40% of the period each side, and inputs early by the functional mode's budgets
+# (constraints/atu_slice_func.sdc, reset)
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay -max 4000 {*}$core $inputs
-set_input_delay -min -70 {*}$core $inputs
+set_input_delay -min -10 {*}$core [get_ports {rq_valid rq_data*}]
+set_input_delay -min -30 {*}$core [get_ports {rst_n wk_ready scan_in* scan_en}]
+set_input_delay -min -60 {*}$core [get_ports {fl_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set_output_delay -max 4000 {*}$core $outputs
 set_output_delay -min 0 {*}$core $outputs

@@ -16,12 +16,12 @@ sdc = ["constraints/atu_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/atu_slice_shift.sdc"]
 
-# port budgets, derived from the top's in the functional SDC; every input may change 70 ps before the
-# mean arrival, since the top's launching registers are clocked up to 80 ps before the slice's at FF
+# port budgets, derived from the top's in the functional SDC; inputs may change before the mean arrival
+# (constraints/atu_slice_func.sdc, reset)
 [[timing.port]]
 name = "rq_*"
 modes = ["func"]
-input_ns = [-0.070, 0.440]
+input_ns = [-0.010, 0.440]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
@@ -32,37 +32,37 @@ output_ns = [0.0, 0.550]
 [[timing.port]]
 name = "wk_*"
 modes = ["func"]
-input_ns = [-0.070, 0.250]
+input_ns = [-0.030, 0.250]
 output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "fl_*"
 modes = ["func"]
-input_ns = [-0.070, 0.250]
+input_ns = [-0.060, 0.250]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [-0.070, 0.250]
+input_ns = [-0.060, 0.250]
 output_ns = [0.0, 0.250]
 
 # rst_n settles up to 257 ps after the mean arrival at SS (constraints/atu_slice_func.sdc, reset).
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.070, 0.270]
+input_ns = [-0.030, 0.270]
 
 # scan ports are quiet in the functional mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [-7.4, 40.0]
+input_pct = [-3.1, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [-0.7, 40.0]
+input_pct = [-0.1, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]

@@ -105,7 +105,7 @@ late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register i
      - 281 to 403 ps (run T)
    * - insertion delay, SS, late derate 1.11
      - 660 ps
-     - 447.8 ps at most (project's clock tree check, run AA; run Y 444.5 ps, run W 448.1 ps, run Q 446 ps)
+     - 439.0 ps at most (project's clock tree check, run AC; run AA 447.8 ps, run Y 444.5 ps)
    * - insertion delay, SS, early clock derate 0.89
      - 530 ps
      - not measured
@@ -114,16 +114,17 @@ late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register i
      - 187 to 351 ps (run T)
    * - skew, every ``core_clk`` register
      - 100 ps
-     - 101.2 ps at SS and 77.8 ps at FF (run AA, over the limit by 1.2 ps); run Y 99.4 ps, run W 101.0 ps, run T 99.4 ps, run Q 83.4 ps at SS
+     - 94.0 ps at SS and 73.4 ps at FF (run AC); run AA 101.2 ps, run Y 99.4 ps, run W 101.0 ps at SS
 
 The ranges come from run T (``make signoff NUM_THREADS=7 TOP_THREADS=12`` on a clean clone of 315dd82 from
 an empty build folder, 2026-12-27, the top's final database of 13:28 UTC after four ECO rounds): the
 flow's report of that database, which counts the slices' registers through the clock tree paths of
-their timing views. The derated figure and the skew come from the project's clock tree check on run AA's
-build (9f61c4f, 2026-12-28), which times the top flat with the four slices: registers from 302.2 ps
-(``u_walker.directory_valid_q[234]``) to 403.4 ps (``u_slice1/s3_payload_q[81]``) at SS without derates
-(run Y: 301.0 ps to 400.5 ps), a skew of 101.2 ps at SS and 77.8 ps at FF. The skew misses its limit by 1.2 ps. The top's tree aims its registers at the midpoint of the slice view's shortest
-and longest clock tree paths, which leaves the walker's directory registers earliest; a chip that
+their timing views. The derated figure and the skew come from the project's clock tree check on run AC's
+build (05750c8, 2026-12-28), which times the top flat with the four slices: registers from 301.5 ps
+(``slice_rst_n_q[2]``) to 395.5 ps (``u_slice1/s3_payload_q[81]``) at SS without derates, a skew of
+94.0 ps at SS and 73.4 ps at FF (198.8 to 272.2 ps), within the 100 ps limit by 6.0 ps. The top's tree
+aims its registers at the midpoint of the slice view's shortest and longest clock tree paths, which
+leaves some of the top's registers earliest; a chip that
 balances against this block should take the flat range above. In run I the skew was 105.2 ps at SS, its latest register one of the slice's
 walk-port registers behind ``u_pages.u_wk_gate``; with that gate moved to its registers (de6c15c) they
 arrive with the rest, and the slice's port registers' mean arrival is 215.4 ps at SS and 145.7 ps at FF
@@ -302,6 +303,46 @@ In scan shift ``scan_en`` is 1 and the tester drives both clocks at 100 MHz. Cha
 Because the scan flip-flops have only an inverted output, a chain may invert its data, and the flow
 writes each chain's length and inversion for the pattern generator. Clock gates pass the clock while
 ``scan_en`` is 1. In functional mode ``scan_en`` must be held at 0.
+
+Slice port budgets
+------------------
+
+The slice's SDC (``constraints/atu_slice_func.sdc``, the hand-off's ``atu_slice_func.sdc`` and
+``atu_slice_shift.sdc``) counts its port delays from the mean clock arrival at the slice's registers,
+as the top's does. Its inputs may change before that mean, by the early budgets below, and must settle
+by the late ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - early
+     - late
+   * - ``rst_n``
+     - -30 ps
+     - 270 ps
+   * - ``wk_ready``
+     - -30 ps
+     - 250 ps
+   * - ``scan_in``
+     - -30 ps
+     - 377 ps
+   * - ``fl_``, ``cfg_``
+     - -60 ps
+     - 250 ps
+   * - ``rq_``
+     - -10 ps
+     - 440 ps
+
+The slice's own sign-off meets them: in run AC its worst hold at FF from ``rst_n`` is +13.4 ps, and
+from the other groups +11.1 ps (``rq_data``) to +37.8 ps (``rq_valid``). A probe on run AC's layout
+(the top's flat netlist with the four slices at FF, with the top's hand-off SDC) reads the earliest
+change at each slice pin against the mean early clock arrival of that slice's registers: ``rst_n``
++4.8 ps, ``wk_ready`` +9.2 ps, ``cfg_`` +13.2 ps, ``fl_`` +46.8 ps and ``scan_in`` -13.3 ps, all within
+their budgets, and ``rq_data`` -10.1 ps and ``rq_valid`` -10.0 ps. The requests thus change up to 0.1 ps
+earlier than their -10 ps budget, so the slice's hold at ``rq_`` is closed only by the top's flat check
+(+4.3 ps at FF in run AC), where the slice's own margin there (+11.1 ps) covers it. This is listed as a
+miss in ``signoff/pending``.
 
 Timing views and derates
 ------------------------

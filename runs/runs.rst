@@ -988,3 +988,73 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - 0
      - 3565
      - :doc:`route`
+   * - 2026-12-28 19:02 run AB, slice global route (-70 ps early budgets; stopped, FLW-0141)
+     - slice
+     - global route
+     - -1.4
+     - -1.4
+     - -27.4
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 2026-12-28 19:47 trials T3 and T4, slice global route (budgets of 05750c8, and 0/-20/-50 ps)
+     - slice
+     - global route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 2026-12-28 20:50 cab52b4's slice rebuilt (4 threads), final; slack under 05750c8's budgets
+     - slice
+     - final
+     - +7.5
+     - 0.0
+     - -48.0
+     - 0
+     - 0
+     - \-
+     - :doc:`route`
+   * - 2026-12-28 20:11 run AC, slice global route
+     - slice
+     - global route
+     - +0.2
+     - 0.0
+     - +8.1
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 2026-12-28 21:15 run AC, slice final (sign-off)
+     - slice
+     - final
+     - +5.5
+     - 0.0
+     - +4.3
+     - 0
+     - 0
+     - 4595
+     - :doc:`route`
+   * - 2026-12-28 21:28 run AC, top global route
+     - top
+     - global route
+     - -5.8
+     - -5.8
+     - +7.2
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 2026-12-28 23:21 run AC, top final
+     - top
+     - final
+     - +11.2
+     - 0.0
+     - +4.2
+     - 0
+     - 0
+     - \-
+     - :doc:`route`

@@ -53,7 +53,7 @@ The graded SS views are written from the nominal SS model by applying the grade'
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1` (d4e0cad), with the hand-off views that run AA's `make signoff` built from 9f61c4f (2026-12-28, 07:12 UTC; `runs/handoff.rst`). `signoff run --release` on run AA's build: `atu_slice` SIGNOFF PASS, 29 checks; `atu_top` 29 checks passed and drc failed on the tool's M4.W.3 row alone. Its slice SDC lets every input change no earlier than the slice's mean clock arrival (0 ps), which is later than the top gives at FF; an integrator who times the slice alone should take the budgets of 05750c8 (`doc/integration.rst`, Slice port budgets). Run AC's build is not released: no `--release` run, `make model` or CI run on its records commit was made in this session. The open rows are in `signoff/pending`.
+Release 1.1 is the commit tagged `release-1.1` (d4e0cad), with the hand-off views that run AA's `make signoff` built from 9f61c4f (2026-12-28, 07:12 UTC; `runs/handoff.rst`). `signoff run --release` on run AA's build: `atu_slice` SIGNOFF PASS, 29 checks; `atu_top` 29 checks passed and drc failed on the tool's M4.W.3 row alone. Its slice SDC lets every input change no earlier than the slice's mean clock arrival (0 ps), which is later than the top gives at FF; an integrator who times the slice alone should take the budgets of 05750c8 (`doc/integration.rst`, Slice port budgets). Run AC's build is not released: no `--release` run or `make model` was made on it. The open rows are in `signoff/pending`.
 
 ## Tools
 
@@ -67,7 +67,7 @@ Release 1.1 is the commit tagged `release-1.1` (d4e0cad), with the hand-off view
 ## Building and testing
 
 - `make` builds both levels and the hand-off views under `build/`.
-- `make ci` runs the checks that run on every change, and is the test command that `.ci/run` calls. `.ci/run` passed 11 of 11 on a clean clone of d4e0cad (release 1.1) with an empty HOME (12 cores, 08:35 to 08:46 UTC on 2026-12-28); it was not run by hand on the commits of run AC.
+- `make ci` runs the checks that run on every change, and is the test command that `.ci/run` calls. `.ci/run` passed 11 of 11 on a clean clone of d4e0cad (release 1.1) with an empty HOME (12 cores, 08:35 to 08:46 UTC on 2026-12-28); on b3a8c7f (run AC's records on 05750c8) it passed 11 of 11 with an empty HOME (12 cores, 00:15 to 00:29 UTC on 2026-12-29).
 - `make signoff` rebuilds every level from a clean checkout to GDS and runs `signoff` and the project's own checks. It takes hours: run AC, with `NUM_THREADS=7 TOP_THREADS=12`, had the slice's final database about 1 h 28 min after its start and the slice signed off while the top was routed, and ended 4 h 24 min after it (run AA 3 h 35 min). `NUM_THREADS` sets the slice's threads and each sign-off's jobs, `TOP_THREADS` (default `NUM_THREADS`) the top's layout threads; each level repeats its placement and tree exactly at a fixed count, while the detailed router does not repeat exactly (run T's slice against run S's).
 - `make handoff` collects each level's views into `build/handoff/LEVEL/` with a manifest (`make signoff` runs it too).
 - `make model` runs the Murphi models.

@@ -30,11 +30,11 @@ if {![info exists ::scan_en_free]} {
 # slice's registers, with 20 ps or more of clock to output, and scan links come from the top's flops
 # and the other slices' chains. Their early budgets are therefore below 0 ps: -30 ps for rst_n, wk_ready
 # and scan_in, -60 ps for the fill and register buses. The requests come from the top's input ports
-# through its port buffers and keep -10 ps. The requests' registers stand at the far end of the slice's
-# tree, so the window between the early and the late budget is narrowest there: at -70 ps on every
-# input, the slice's hold repair stopped 56 ps short on rq_data, where a further delay cell would have
-# broken setup at SS. Flat timing of the top with the slices shows the earliest change at each pin
-# against these budgets (the run records).
+# through its port buffers, up to about 10 ps before the slice's mean arrival at FF, and get -20 ps.
+# The requests' registers stand at the far end of the slice's tree, so the window between the early
+# and the late budget is narrowest there: at -70 ps on every input, the slice's hold repair stopped
+# 56 ps short on rq_data, where a further delay cell would have broken setup at SS. Flat timing of the
+# top with the slices shows the earliest change at each pin against these budgets (the run records).
 # Outputs that drive the top's long wires see about 80 um of wire before its first buffer (15 fF).
 
 # drivers and loads
@@ -53,7 +53,7 @@ set core [at_mean_arrival core_clk]
 
 # requests, west edge
 set_input_delay -max 440 {*}$core [get_ports {rq_valid rq_data*}]
-set_input_delay -min -10 {*}$core [get_ports {rq_valid rq_data*}]
+set_input_delay -min -20 {*}$core [get_ports {rq_valid rq_data*}]
 set_output_delay -max 450 {*}$core [get_ports rq_ready]
 set_output_delay -min 0 {*}$core [get_ports rq_ready]
 

@@ -27,7 +27,7 @@ set core [at_mean_arrival core_clk]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay -max 4000 {*}$core $inputs
-set_input_delay -min -10 {*}$core [get_ports {rq_valid rq_data*}]
+set_input_delay -min -20 {*}$core [get_ports {rq_valid rq_data*}]
 set_input_delay -min -30 {*}$core [get_ports {rst_n wk_ready scan_in* scan_en}]
 set_input_delay -min -60 {*}$core [get_ports {fl_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set_output_delay -max 4000 {*}$core $outputs

@@ -21,7 +21,7 @@ sdc = ["constraints/atu_slice_shift.sdc"]
 [[timing.port]]
 name = "rq_*"
 modes = ["func"]
-input_ns = [-0.010, 0.440]
+input_ns = [-0.020, 0.440]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]

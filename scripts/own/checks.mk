@@ -38,8 +38,8 @@ OWN_FLAT = $(OWN_FLAT_LEVELS) --sdc func=constraints/atu_top_func.sdc --sdc shif
 OWN_FLAT_TIMING = $(OWN_FLAT_LEVELS) --sdc func=build/atu_top/views/atu_top_func.sdc \
   --sdc shift=build/atu_top/views/atu_top_shift.sdc
 
-OWN_CHECKS := scan-shift-atu_slice scan-shift-atu_top four-state flat-timing clock-tree floorplan-atu_slice \
-  floorplan-atu_top clock-layers-atu_slice clock-layers-atu_top
+OWN_CHECKS := scan-shift-atu_slice scan-shift-atu_top four-state flat-timing input-budgets clock-tree \
+  floorplan-atu_slice floorplan-atu_top clock-layers-atu_slice clock-layers-atu_top
 
 own_run.scan-shift-atu_slice = $(OWN_PYTHON) $(OWN)/scan_shift.py --level atu_slice \
   --netlist $(call own_netlist,atu_slice) --chains $(call own_chains,atu_slice)
@@ -48,6 +48,11 @@ own_run.scan-shift-atu_top = $(OWN_PYTHON) $(OWN)/scan_shift.py --level atu_top 
   --block-chains atu_slice=$(call own_chains,atu_slice)
 own_run.four-state = $(OWN_PYTHON) $(OWN)/four_state.py
 own_run.flat-timing = $(OWN_PYTHON) $(OWN)/flat_timing.py $(OWN_FLAT_TIMING)
+# The slice's early input budgets, from its own SDC of each mode, against the earliest change that the
+# flat top gives at each slice's pins, in the constraints that the top hands off.
+own_run.input-budgets = $(OWN_PYTHON) $(OWN)/input_budgets.py $(OWN_FLAT_LEVELS) --block atu_slice \
+  --mode func=build/atu_top/views/atu_top_func.sdc,constraints/atu_slice_func.sdc \
+  --mode shift=build/atu_top/views/atu_top_shift.sdc,constraints/atu_slice_shift.sdc
 own_run.clock-tree = $(OWN_PYTHON) $(OWN)/clock_tree.py $(OWN_FLAT) --clock core_clk \
   --max-insertion-ps $(OWN_MAX_INSERTION_PS) --max-skew-ps $(OWN_MAX_SKEW_PS) --max-slew-ps $(OWN_MAX_CLOCK_SLEW_PS)
 own_run.floorplan-atu_slice = $(OWN_PYTHON) $(OWN)/floorplan_targets.py --level atu_slice \
@@ -68,8 +73,8 @@ OWN_TINY = --top own_top --level own_top=$(OWN_CASES)/own_flat_timing/own_top.v,
   --level own_block=$(OWN_CASES)/own_flat_timing/own_block.v,$(OWN_CASES)/own_flat_timing/own_block.spef \
   --sdc func=$(OWN_CASES)/own_flat_timing/own_top.sdc --corners slow,fast
 
-OWN_SELFTESTS := scan-shift four-state flat-timing flat-timing-partial clock-tree floorplan clock-layers \
-  clock-layers-gate
+OWN_SELFTESTS := scan-shift four-state flat-timing flat-timing-partial input-budgets clock-tree floorplan \
+  clock-layers clock-layers-gate
 
 own_bad.scan-shift = $(OWN_PYTHON) $(OWN)/scan_shift.py --level own_scan_bad --clocks core_clk=1 \
   --netlist $(OWN_CASES)/own_scan_shift/netlist.v --chains $(OWN_CASES)/own_scan_shift/scan_chains.tsv \
@@ -83,6 +88,13 @@ own_bad.flat-timing-partial = $(OWN_PYTHON) $(OWN)/flat_timing.py --top own_part
   --level own_partial_top=$(OWN_CASES)/own_flat_partial/own_partial_top.v,$(OWN_CASES)/own_flat_partial/own_partial_top.spef \
   --level own_partial_block=$(OWN_CASES)/own_flat_partial/own_partial_block.v,$(OWN_CASES)/own_flat_partial/own_partial_block.spef \
   --sdc func=$(OWN_CASES)/own_flat_partial/own_partial_top.sdc --corners slow,fast --out $(OWN_SELF)/flat_timing_partial
+# The block's flop is clocked six delay cells after the top's flop that drives its input, whose budget is 0 ps.
+own_bad.input-budgets = $(OWN_PYTHON) $(OWN)/input_budgets.py --top own_top \
+  --level own_top=$(OWN_CASES)/own_flat_timing/own_top.v,$(OWN_CASES)/own_flat_timing/own_top.spef \
+  --level own_block=$(OWN_CASES)/own_flat_timing/own_block.v,$(OWN_CASES)/own_flat_timing/own_block.spef \
+  --block own_block --corners slow,fast \
+  --mode func=$(OWN_CASES)/own_flat_timing/own_top.sdc,$(OWN_CASES)/own_input_budgets/own_block.sdc \
+  --out $(OWN_SELF)/input_budgets
 own_bad.clock-tree = $(OWN_PYTHON) $(OWN)/clock_tree.py $(OWN_TINY) --clock clk \
   --max-insertion-ps $(OWN_MAX_INSERTION_PS) --max-skew-ps $(OWN_MAX_SKEW_PS) \
   --max-slew-ps $(OWN_MAX_CLOCK_SLEW_PS) --out $(OWN_SELF)/clock_tree

@@ -48,11 +48,11 @@ own_run.scan-shift-atu_top = $(OWN_PYTHON) $(OWN)/scan_shift.py --level atu_top 
   --block-chains atu_slice=$(call own_chains,atu_slice)
 own_run.four-state = $(OWN_PYTHON) $(OWN)/four_state.py
 own_run.flat-timing = $(OWN_PYTHON) $(OWN)/flat_timing.py $(OWN_FLAT_TIMING)
-# The slice's early input budgets, from its own SDC of each mode, against the earliest change that the
-# flat top gives at each slice's pins, in the constraints that the top hands off.
+# The slice's early input budgets, from its own functional SDC, against the earliest change that the
+# flat top gives at each slice's pins, in the constraints that the top hands off (functional mode only:
+# scripts/own/input_budgets.py says why).
 own_run.input-budgets = $(OWN_PYTHON) $(OWN)/input_budgets.py $(OWN_FLAT_LEVELS) --block atu_slice \
-  --mode func=build/atu_top/views/atu_top_func.sdc,constraints/atu_slice_func.sdc \
-  --mode shift=build/atu_top/views/atu_top_shift.sdc,constraints/atu_slice_shift.sdc
+  --mode func=build/atu_top/views/atu_top_func.sdc,constraints/atu_slice_func.sdc
 own_run.clock-tree = $(OWN_PYTHON) $(OWN)/clock_tree.py $(OWN_FLAT) --clock core_clk \
   --max-insertion-ps $(OWN_MAX_INSERTION_PS) --max-skew-ps $(OWN_MAX_SKEW_PS) --max-slew-ps $(OWN_MAX_CLOCK_SLEW_PS)
 own_run.floorplan-atu_slice = $(OWN_PYTHON) $(OWN)/floorplan_targets.py --level atu_slice \

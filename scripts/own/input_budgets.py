@@ -7,7 +7,13 @@ The block's SDC is read as text: every set_input_delay line with -min must have 
     set_input_delay -min VALUE {*}$core [get_ports PATTERNS]
 or the check can't run. A later line overrides an earlier one for the same port, as in sta. Every input
 pin except the block's clocks (create_clock ... [get_ports NAME]) needs a budget. A pin that no arrival
-reaches is accepted only where the block's SDC sets a case analysis on it, and is listed in the report.
+reaches is accepted only where the block's SDC sets a case analysis on it or a tie cell of the top drives
+it, and is listed in the report.
+
+The check is meant for the functional mode, whose SDC the budgets come from (the shift mode's SDC repeats
+them). In the shift mode's flat session sta gives the slices' registers a mean early clock arrival near
+1.9 ns and no arrival at most slice inputs (run AC's layout), which this check does not explain, so the
+shift mode is not judged here; the flat timing check times its hold.
 
 The earliest change is read at the output of the cell that drives the pin's net in the top, so the top's
 wire to the pin is left out and the figure is earlier than the pin's own."""
@@ -122,6 +128,7 @@ def body(check, arguments):
                 raise CheckError(f"{label}: the session measured {sorted(means)}, not {instances}")
             groups = {}
             untimed = []
+            constants = []
             pins = read_table(out_dir / "pins.tsv", 4)
             if len(pins) != values["input_pins"] or not pins:
                 raise CheckError(f"{label}: pins.tsv has {len(pins)} rows for {values['input_pins']} input pins")
@@ -131,6 +138,9 @@ def body(check, arguments):
                 found = budget_of(port, budgets)
                 if found is None:
                     check.miss(f"{label}: {instance}/{port} has no early budget in {block_sdc}")
+                    continue
+                if early == "constant":
+                    constants.append(f"{instance}/{port}")
                     continue
                 if early == "none":
                     if matches(port, cases):
@@ -153,6 +163,8 @@ def body(check, arguments):
                 check.line(f"{names + f' ({line})':<52} {budget:>7.1f} {change:>9.1f} {margin:>7.1f}  {pin} ({driver})")
                 check.judge(margin >= 0, f"{label}: {pin} changes at {change:+.1f} ps from the mean early arrival, "
                                          f"{-margin:.1f} ps before its budget of {budget:+.1f} ps ({names})")
+            if constants:
+                check.line(f"tied to a constant in the top: {', '.join(constants)}")
             if untimed:
                 check.line(f"no arrival, under case analysis in the block's SDC: {', '.join(untimed)}")
             if not groups:

@@ -1,7 +1,8 @@
 # Earliest change at each hardened block's input pins and the mean early clock arrival of that block's
 # registers, in the flat session of flat_design.tcl (one mode and one corner). OWN_BLOCKS: the block
 # instances. Writes means.tsv (instance, registers, mean early arrival) and pins.tsv (instance, pin,
-# driver, earliest arrival at the driver's output, or "none" where no arrival reaches it).
+# driver, earliest arrival at the driver's output, "constant" for a tie cell, or "none" where no arrival
+# reaches it).
 source [file join [file dirname [info script]] flat_design.tcl]
 if {![info exists ::env(OWN_BLOCKS)]} {
   error "OWN_BLOCKS is not set"
@@ -53,6 +54,7 @@ foreach instance $::env(OWN_BLOCKS) {
     set net [get_nets -of_objects $pin]
     set driver ""
     set early {}
+    set constant 0
     if {$net ne ""} {
       set iterator [$net connected_pin_iterator]
       set leaves {}
@@ -60,10 +62,18 @@ foreach instance $::env(OWN_BLOCKS) {
         lappend leaves [$iterator next]
       }
       $iterator finish
+      set constant 0
       foreach leaf $leaves {
         if {[$leaf is_leaf] && [get_property $leaf direction] eq "output"} {
           set driver [get_full_name $leaf]
           set early [own_arrival $leaf min]
+          # a tie cell: a driver without inputs
+          set constant 1
+          foreach other [get_pins -quiet -of_objects [$leaf instance]] {
+            if {[get_property $other direction] eq "input"} {
+              set constant 0
+            }
+          }
         }
       }
       if {$driver eq ""} {
@@ -79,6 +89,8 @@ foreach instance $::env(OWN_BLOCKS) {
     set name [string range [get_full_name $pin] [string length $instance/] end]
     if {[llength $early]} {
       puts $pins "$instance\t$name\t$driver\t[tcl::mathfunc::min {*}$early]"
+    } elseif {$driver ne "none" && $constant} {
+      puts $pins "$instance\t$name\t$driver\tconstant"
     } else {
       puts $pins "$instance\t$name\t$driver\tnone"
     }

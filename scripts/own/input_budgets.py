@@ -22,7 +22,7 @@ import fnmatch
 import re
 from pathlib import Path
 
-from own_check import ROOT, Check, CheckError, judge_annotation, liberty, main, need, read_table, sta_session
+from own_check import ROOT, Check, CheckError, judge_annotation, liberty, main, need, number, read_table, sta_session
 from flat_timing import flat_inputs
 
 SCRIPT = Path(__file__).resolve().parent / "input_budgets.tcl"
@@ -85,13 +85,6 @@ def budget_of(port, budgets):
         if matches(port, names):
             found = (value, number, " ".join(names))
     return found
-
-
-def number(text, where):
-    try:
-        return float(text)
-    except ValueError:
-        raise CheckError(f"{where}: unparsed number {text!r}")
 
 
 def body(check, arguments):

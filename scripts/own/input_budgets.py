@@ -81,9 +81,9 @@ def matches(port, names):
 
 def budget_of(port, budgets):
     found = None
-    for names, value, number in budgets:
+    for names, value, line in budgets:
         if matches(port, names):
-            found = (value, number, " ".join(names))
+            found = (value, line, " ".join(names))
     return found
 
 

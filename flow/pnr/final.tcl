@@ -79,8 +79,9 @@ foreach pin [final_slew_pins] {
       utl::info FLW 182 [format "%s: %s would cost setup or hold, kept %s." [$inst getName] $faster $name]
       break
     }
+    # get_property gives the slew in the reporting unit, ps.
     utl::info FLW 183 [format "%s: %s for %s, %s at %.1f ps at SS." [$inst getName] $faster $name \
-      [get_full_name $pin] [expr {1e12 * $slew}]]
+      [get_full_name $pin] $slew]
     lappend vt_swaps [$inst getName]
   }
 }

@@ -155,9 +155,9 @@ First review
        slice register) is gone. Run Y's flat setup missed by 3.4 ps at SS on one ring address into
        ``u_slice3``'s configuration register, which the slice's view read 55.9 ps too well; with the
        setup-graded slice view in the top's flow (9f61c4f) run AA's flat setup passes (+6.2 ps), its
-       top port skew reads 35.9 ps, and its flat skew missed by 1.2 ps (101.2 ps at SS). Run AC's
-       flat timing passes (+5.5 ps setup at SS, +4.3 ps hold at FF) and its flat skew passes (94.0 ps
-       at SS).
+       top port skew reads 35.9 ps, and its flat skew missed by 1.2 ps (101.2 ps at SS). Run AE's
+       flat timing passes (+6.0 ps setup at SS, +5.1 ps hold at FF) and its flat skew passes (86.6 ps
+       at SS; run AC 94.0 ps).
    * - R10
      - The S3 budget of (943 - 30 - 25) / 1.11 = 800 ps assumed that launch and capture clocks arrive
        together. About 30 ps of local skew and 33 ps of clock derate on the unshared tree leave about

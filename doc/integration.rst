@@ -105,7 +105,7 @@ late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register i
      - 281 to 403 ps (run T)
    * - insertion delay, SS, late derate 1.11
      - 660 ps
-     - 439.0 ps at most (project's clock tree check, run AC; run AA 447.8 ps, run Y 444.5 ps)
+     - 448.7 ps at most (project's clock tree check, run AE; run AC 439.0 ps, run AA 447.8 ps)
    * - insertion delay, SS, early clock derate 0.89
      - 530 ps
      - not measured
@@ -114,15 +114,15 @@ late (x 1.11) and 530 ps early (x 0.89). Skew over every ``core_clk`` register i
      - 187 to 351 ps (run T)
    * - skew, every ``core_clk`` register
      - 100 ps
-     - 94.0 ps at SS and 73.4 ps at FF (run AC); run AA 101.2 ps, run Y 99.4 ps, run W 101.0 ps at SS
+     - 86.6 ps at SS and 66.0 ps at FF (run AE); run AC 94.0 ps, run AA 101.2 ps, run Y 99.4 ps at SS
 
 The ranges come from run T (``make signoff NUM_THREADS=7 TOP_THREADS=12`` on a clean clone of 315dd82 from
 an empty build folder, 2026-12-27, the top's final database of 13:28 UTC after four ECO rounds): the
 flow's report of that database, which counts the slices' registers through the clock tree paths of
-their timing views. The derated figure and the skew come from the project's clock tree check on run AC's
-build (05750c8, 2026-12-28), which times the top flat with the four slices: registers from 301.5 ps
-(``slice_rst_n_q[2]``) to 395.5 ps (``u_slice1/s3_payload_q[81]``) at SS without derates, a skew of
-94.0 ps at SS and 73.4 ps at FF (198.8 to 272.2 ps), within the 100 ps limit by 6.0 ps. The top's tree
+their timing views. The derated figure and the skew come from the project's clock tree check on run AE's
+build (781bfb3, 2026-12-29), which times the top flat with the four slices: registers from 317.6 ps
+to 404.3 ps at SS without derates, a skew of 86.6 ps at SS and 66.0 ps at FF (208.2 to 274.3 ps),
+within the 100 ps limit by 13.4 ps. The top's tree
 aims its registers at the midpoint of the slice view's shortest and longest clock tree paths, which
 leaves some of the top's registers earliest; a chip that
 balances against this block should take the flat range above. In run I the skew was 105.2 ps at SS, its latest register one of the slice's
@@ -331,18 +331,16 @@ by the late ones:
      - -60 ps
      - 250 ps
    * - ``rq_``
-     - -10 ps
+     - -20 ps
      - 440 ps
 
-The slice's own sign-off meets them: in run AC its worst hold at FF from ``rst_n`` is +13.4 ps, and
-from the other groups +11.1 ps (``rq_data``) to +37.8 ps (``rq_valid``). A probe on run AC's layout
-(the top's flat netlist with the four slices at FF, with the top's hand-off SDC) reads the earliest
-change at each slice pin against the mean early clock arrival of that slice's registers: ``rst_n``
-+4.8 ps, ``wk_ready`` +9.2 ps, ``cfg_`` +13.2 ps, ``fl_`` +46.8 ps and ``scan_in`` -13.3 ps, all within
-their budgets, and ``rq_data`` -10.1 ps and ``rq_valid`` -10.0 ps. The requests thus change up to 0.1 ps
-earlier than their -10 ps budget, so the slice's hold at ``rq_`` is closed only by the top's flat check
-(+4.3 ps at FF in run AC), where the slice's own margin there (+11.1 ps) covers it. This is listed as a
-miss in ``signoff/pending``.
+The slice's own sign-off meets them: in run AE its worst hold at FF from ``rst_n`` is +10.1 ps, and
+from the other groups +6.8 ps (``cfg_``) to +26.0 ps (``rq_valid``), with ``rq_data`` at +9.1 ps. The
+project's check ``make own-input-budgets`` (``scripts/own/input_budgets.py``) reads, on the top's flat
+netlist with the four slices and the top's hand-off SDC, the earliest change at each slice pin against
+the mean early clock arrival of that slice's registers, at SS and FF in the functional mode, and fails
+where a pin changes before its budget. On run AE's layout (inside its ``make signoff``) every group is within its budget, and the least margin is +23.7 ps at FF (``u_slice1/rq_data[4]`` changes 3.7 ps after the mean, against -20 ps) and +30.9 ps at SS; at FF ``scan_in`` changes 1.8 ps, ``rst_n`` 13.5 ps, ``wk_ready`` 16.6 ps and ``cfg_valid`` 31.8 ps after the mean. The shift mode is not judged
+by that check (``scripts/own/input_budgets.py`` says why); the flat timing check times its hold.
 
 Timing views and derates
 ------------------------

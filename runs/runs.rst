@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest last. Setup figures are at SS with the long-life
 derates and 30 ps of uncertainty; hold is at FF. Area is standard-cell area without taps and fill. A dash
-means that the stage did not produce the figure. Times are UTC from 2026-12-24 to 2026-12-28 (runs E and F and their trials start on the evening of 2026-12-25 and end after midnight; runs H and I are on the morning of 2026-12-26, trial ctsA and runs J to L from its late morning on; trial topS and run S start on the evening of 2026-12-26 and end on 2026-12-27).
+means that the stage did not produce the figure. Times are UTC from 2026-12-24 to 2026-12-29 (runs E and F and their trials start on the evening of 2026-12-25 and end after midnight; runs H and I are on the morning of 2026-12-26, trial ctsA and runs J to L from its late morning on; trial topS and run S start on the evening of 2026-12-26 and end on 2026-12-27).
 
 .. list-table::
    :header-rows: 1
@@ -1054,6 +1054,56 @@ means that the stage did not produce the figure. Times are UTC from 2026-12-24 t
      - +11.2
      - 0.0
      - +4.2
+     - 0
+     - 0
+     - \-
+     - :doc:`route`
+   * - 2026-12-29 01:08 run AD, slice global route (-20 ps on ``rq_``)
+     - slice
+     - global route
+     - -0.0
+     - -0.0
+     - +8.1
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 2026-12-29 02:08 run AD, slice after four ECO rounds (two slew misses left on one net)
+     - slice
+     - ECO
+     - +5.4
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - \-
+     - :doc:`route`
+   * - 2026-12-29 02:44 run AE, slice final (threshold voltage swap, sign-off)
+     - slice
+     - final
+     - +5.7
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 4597
+     - :doc:`route`
+   * - 2026-12-29 03:05 run AE, top global route
+     - top
+     - global route
+     - -12.4
+     - -42.9
+     - +5.5
+     - 0
+     - \-
+     - \-
+     - :doc:`route`
+   * - 2026-12-29 04:53 run AE, top final
+     - top
+     - final
+     - +0.6
+     - 0.0
+     - +5.8
      - 0
      - 0
      - \-

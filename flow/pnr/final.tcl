@@ -24,6 +24,8 @@ set routed_spef [file rootname [expr {[info exists ::env(ROUTED_DB)] ? $::env(RO
 foreach corner $session_corners {
   read_spef -corner $corner $routed_spef
 }
+# The report is read as eco.tcl's slew_violators reads it; the two stay apart, because a shared file
+# would be an input of the ECO rounds too and run them again.
 proc final_slew_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators

@@ -54,7 +54,7 @@ The graded SS views are written from the nominal SS model by applying the grade'
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `release-1.2`, with the hand-off views that run AE's `make signoff` built at 781bfb3 (2026-12-29; `build/handoff/LEVEL/`, manifests with commit 781bfb3, clean). Later commits before the tag change only the log message of the final stage's threshold voltage swap (5a9615b), records and documents. `signoff run --release` on run AE's build from a clone of 781bfb3 with links to its level folders: `atu_slice` SIGNOFF PASS, 29 checks (02:48 to 03:25 UTC); `atu_top` 29 checks passed and drc failed on the tool's M4.W.3 row alone (1,399 markers; a release run takes no pending row; 05:16 to 05:50 UTC, with the slice's release run in its build folder). `make model` at 8ba2549 (01:05 to 01:09 UTC) found no error in its four runs. The open rows are in `signoff/pending`.
+Release 1.2 is the commit tagged `release-1.2`, with the hand-off views that run AE's `make signoff` built at 781bfb3 (2026-12-29; `build/handoff/LEVEL/`, manifests with commit 781bfb3, clean). Later commits before the tag change only the log message of the final stage's threshold voltage swap and a comment beside it (5a9615b and the commit after the records), records and documents. `signoff run --release` on run AE's build from a clone of 781bfb3 with links to its level folders: `atu_slice` SIGNOFF PASS, 29 checks (02:48 to 03:25 UTC); `atu_top` 29 checks passed and drc failed on the tool's M4.W.3 row alone (1,399 markers; a release run takes no pending row; 05:16 to 05:50 UTC, with the slice's release run in its build folder). `make model` at 8ba2549 (01:05 to 01:09 UTC) found no error in its four runs. The open rows are in `signoff/pending`.
 
 Release 1.1 (`release-1.1`, d4e0cad, run AA) let every slice input change no earlier than the slice's mean clock arrival (0 ps), which is later than the top gives at FF; its slice SDC should not be used to time the slice alone.
 

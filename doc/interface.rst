@@ -355,8 +355,11 @@ request. Under full-rate traffic a cache write, key-table read or write, invalid
 64 cycles and then takes the place of a request, whose lookup comes later. The order above is therefore exact for a request that
 meets no pending cache write to its set and follows a cycle without a request within the last 64 cycles
 of its lane. Otherwise the order in which the request and the writes use the tree is free, and so is the
-way that a second pending write to the set takes. Every write has been made when all requests of the
-slice have left and its lane has then been idle for 100 cycles.
+way that a second pending write to the set takes, with one bound: while the set has an empty way, a write
+never takes a way that an earlier write to the set since the last invalidation has filled or is still
+filling. So a set that gets no more fills than it has empty ways keeps them all until the next
+invalidation. Every write has been made when all requests of the slice have left and its lane has then
+been idle for 100 cycles.
 
 Neighbor bus
 ------------

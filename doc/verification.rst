@@ -61,8 +61,11 @@ Runs
 ----
 
 Table, directory and leaf contents are random per run (from ``+seed``). Times are Verilator wall-clock
-seconds on the RTL from the sign-off bench run of the slice at 06:04 UTC, which runs three at a time,
-about 11 seconds for all twelve.
+seconds on the RTL from the sign-off bench run of the slice at 19:49 UTC on 2026-12-29 (``signoff run
+--only lock,design,bench -j 3`` on the working tree with ``same_set_writes``, whose comments were reworded
+before it was committed), which runs three at a time, about 12 seconds for all twelve. The bench as
+committed passed at both levels again at 19:59 UTC, with the slice's runs taking about 18 seconds in all
+beside the top's.
 
 .. list-table::
    :header-rows: 1
@@ -90,14 +93,14 @@ about 11 seconds for all twelve.
        longest replay wait. A heavier phase (a new page every fourth request, with invalidations) is reported
        only.
      - R2
-     - 0.7
+     - 0.5
    * - ``+test=stride``
      - One flow strides over 48 new pages at full rate. Then 16 flows take every slot, and a flow parks
        slotless with 16 more misses to those pages behind it, while the other lanes load the walker. Then
        every lane strides. Last, on every lane, a miss in the last free page slot must leave while seven
        misses of other flows keep walking (``walk_order``, below).
      - R1
-     - 0.3
+     - 0.4
    * - ``+test=queue``
      - Every lane misses on new pages at full rate until ``rq_ready`` drops, which must happen. Then, on each
        lane, one to eight misses under full-rate key faults, whose cache writes wait 64 cycles each, and an
@@ -108,9 +111,11 @@ about 11 seconds for all twelve.
    * - ``+test=tableops``
      - Key writes under full-rate traffic of two flows per lane (each waits for its 64-cycle slot), changing
        permissions and tags. Then key faults mixed into a flow with misses parked: exactly three walks and
-       four faults must be counted.
+       four faults must be counted. Last, cache writes into one set two cycles apart
+       (``same_set_writes``, below): after each of 16 rounds every lane's four pages of one emptied set
+       must hit in 6 cycles, with exactly four walks per slice.
      - R3, R15
-     - 0.5
+     - 1.4
    * - ``+test=invalidate``
      - Eight pages of one cache set under traffic while their leaf entries are rewritten and every slice
        invalidated. A page remapped and invalidated 15 to 25 cycles after its walk, under full-rate traffic
@@ -130,7 +135,7 @@ about 11 seconds for all twelve.
        in 6 cycles, and each round must count exactly 128 walks per slice. Every way of every set is the
        victim once.
      - R4, R7, R12, R16
-     - 4.3
+     - 4.2
    * - ``+test=ring``
      - Reads and writes of every register kind, counters after reset and after clearing, ERROR for rejected
        and unmapped accesses, BUSY for a second access (also behind an invalidation under traffic), RESET
@@ -155,7 +160,7 @@ about 11 seconds for all twelve.
      - Random tables with single and double errors, random traffic, and random table changes, invalidations,
        counter reads and unmapped accesses on the ring.
      -
-     - 0.7
+     - 0.8
    * - ``+test=random +seed=2``
      - The same from another seed.
      -
@@ -470,6 +475,34 @@ passed on that copy. A slice that reorders walks without passing a slot over for
 keep walking would still pass. The top's mutants check of run I (2026-12-26, from 08:50 UTC) ran with this
 test and caught 109.
 
+Cache writes into one set, two cycles apart
+-------------------------------------------
+
+The way of a cache write is chosen in the cycle before the write takes S1, and a write to the same set that
+took S1 two cycles earlier is then a stage ahead with its valid bit not yet set, so its way must count as
+taken (:doc:`plan`, Cache replacement; :doc:`interface`, Cache replacement, gives the bound seen at the
+ports). Run ``invalidate`` makes such pairs of writes in its first phase, but no run checked afterwards that
+both pages stayed cached. With the compare of that stage's way inverted in ``atu_slice`` (``s1_a_way_q !=
+2'(w)`` in place of ``==`` in ``victim_busy``), a scratch copy of the RTL built outside the repository
+passed all twelve runs of the bench as it stood before this test (2026-12-29, 19:49 to 19:51 UTC). In that
+copy the second write takes the way of the write just ahead of it, and the earlier write's page is lost.
+
+``same_set_writes``, at the end of run ``tableops``, makes such writes on all four lanes. In each of 16
+rounds it empties every slice, warms the 16 hot pages, and sends each lane four misses to four pages of one
+set (sets 48 to 51, from four directory entries 32 apart) followed by hits at the full rate. The hits hold
+the op lane, so the fills' cache writes wait, and when the hits stop the writes still waiting issue one
+every two cycles. The hits last 20 + 9 x round + 3 x lane cycles, so the stop falls at different points of
+the fills. After the lane has been idle for 100 cycles, all four pages must hit in 6 cycles, and the slice's
+walk counter must have grown by exactly four.
+
+On the scratch copy with the fault and this test (19:51 to 19:52 UTC), run ``tableops`` fails in the first
+two rounds on every lane, with hits that take 19 to 28 cycles and seven walks for four pages in every slice,
+and the bench stops at its 40th error; the eleven other runs pass. Without the fault all twelve runs pass at
+both levels (the bench runs of 19:49 UTC above). A probe in another scratch copy of the bench (not in the
+repository, since the bench does not reach inside the design) counted 116 cache writes, 28 to 30 per slice,
+that took S1 two cycles after a write to the same set, all of them in ``same_set_writes`` (19:46 UTC). The
+test checks that no page of the set is lost, not which way each write takes.
+
 Not covered
 -----------
 
@@ -484,4 +517,6 @@ Not covered
   cache writes wait.
 - The replacement order is checked only with every cache write made before the next request to its set.
   Where :doc:`interface` leaves the order free (a pending write that meets requests to its set, or two
-  pending writes to one set), nothing is checked.
+  pending writes to one set), only its one bound is checked, by ``same_set_writes``: four pending writes
+  into an emptied set must all stay cached. Which way each of them takes is not checked, and neither is
+  a set that holds valid ways and pending writes at once.

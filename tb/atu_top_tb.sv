@@ -2051,8 +2051,67 @@ module atu_top_tb;
     end
   endtask
 
+  // Cache writes into one set, two cycles apart. Each lane misses on four pages of one set and then sends
+  // full-rate hits, which hold the op lane: the fills' cache writes wait in turn, up to 64 cycles each.
+  // When the hits stop, the writes still waiting issue one every two cycles, each choosing its way while
+  // the write before it is a stage ahead and its valid bit not yet set. The hits run for a different
+  // number of cycles in each round, so the stop falls at different points of the fills. While its set has
+  // an empty way, a write never takes a way that an earlier write to the set has filled or is filling
+  // (Cache replacement in the interface), so once the lane has been idle for 100 cycles all four pages must
+  // hit at the uncontended latency, and the slice must have walked once for each.
+  task automatic same_set_writes(ref logic [35:0] hot[$]);
+    for (int k = 0; k < 4; k++) begin
+      map_group('h0C + 32 * k, 136 + k, 1'b0);
+    end
+    commit_views();
+    for (int round = 0; round < 16; round++) begin
+      logic [35:0] set_pages [4][$];
+      logic [31:0] walks_before [4];
+      logic [31:0] walks_after [4];
+      invalidate_all();
+      warm(hot, 4'b1111);
+      for (int l = 0; l < 4; l++) begin
+        reg_read(slice_address(l, WALKS), walks_before[l]);
+      end
+      for (int l = 0; l < 4; l++) begin
+        int hits;
+        for (int k = 0; k < 4; k++) begin
+          set_pages[l].push_back(page('h0C + 32 * k, (round + l) % 4));
+        end
+        shuffle_pages(set_pages[l]);
+        foreach (set_pages[l][k]) begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, 10 + k), set_pages[l][k], KEY_GOOD, 4'($urandom)),
+                                     0));
+        end
+        hits = 20 + 9 * round + 3 * l;
+        repeat (hits) begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, $urandom_range(0, 3)), pick(hot), KEY_GOOD,
+                                                  4'($urandom)), 0));
+        end
+      end
+      drain(4000);
+      wait_edges(100);
+      for (int l = 0; l < 4; l++) begin
+        shuffle_pages(set_pages[l]);
+        foreach (set_pages[l][k]) begin
+          stimulus[l].push_back(item(make_request(l, flow_of(l, k), set_pages[l][k], KEY_GOOD, 4'($urandom)), 0,
+                                     1'b1));
+        end
+      end
+      drain(2000);
+      for (int l = 0; l < 4; l++) begin
+        reg_read(slice_address(l, WALKS), walks_after[l]);
+        if (walks_after[l] - walks_before[l] != 4) begin
+          fail($sformatf("slice %0d round %0d: %0d walks for four pages of set %0d filled under hits, 4 expected",
+                         l, round, walks_after[l] - walks_before[l], {5'h0C, 2'((round + l) % 4)}));
+        end
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------------------------
-  // tableops: key writes under full-rate traffic, and key faults in a flow with misses parked
+  // tableops: key writes under full-rate traffic, key faults in a flow with misses parked, and cache writes
+  // into one set two cycles apart
 
   task automatic test_tableops();
     logic [35:0] hot[$];
@@ -2120,6 +2179,8 @@ module atu_top_tb;
     drain(2000);
     reg_check(slice_address(1, WALKS), 3, "walks of slice 1 for three new pages with good keys");
     reg_check(slice_address(1, FAULTS), 4, "faults of slice 1 for four key faults");
+
+    same_set_writes(hot);
   endtask
 
   // a new leaf entry for a remapped page; a fault is never cached, so only a stale cache write can

@@ -70,7 +70,7 @@ Release 1.1 (`release-1.1`, d4e0cad, run AA) let every slice input change no ear
 ## Building and testing
 
 - `make` builds both levels and the hand-off views under `build/`.
-- `make ci` runs the checks that run on every change, and is the test command that `.ci/run` calls. `.ci/run` passed 11 of 11 on a clean clone of d4e0cad (release 1.1) with an empty HOME (12 cores, 08:35 to 08:46 UTC on 2026-12-28); on b3a8c7f (run AC's records on 05750c8) it passed 11 of 11 with an empty HOME (12 cores, 00:15 to 00:29 UTC on 2026-12-29); on a7d8579 (run AE's records) it passed 11 of 11 with an empty HOME (12 cores, 05:50 to 06:03 UTC on 2026-12-29).
+- `make ci` runs the checks that run on every change, and is the test command that `.ci/run` calls. `.ci/run` passed 11 of 11 on a clean clone of d4e0cad (release 1.1) with an empty HOME (12 cores, 08:35 to 08:46 UTC on 2026-12-28); on b3a8c7f (run AC's records on 05750c8) it passed 11 of 11 with an empty HOME (12 cores, 00:15 to 00:29 UTC on 2026-12-29); on a7d8579 (run AE's records) it passed 11 of 11 with an empty HOME (12 cores, 05:50 to 06:03 UTC on 2026-12-29); on efb3483 (the bench's test of cache writes into one set two cycles apart) it passed 11 of 11 with an empty HOME (12 cores, 20:05 to 20:19 UTC on 2026-12-29).
 - `make signoff` rebuilds every level from a clean checkout to GDS and runs `signoff` and the project's own checks. It takes hours: run AC, with `NUM_THREADS=7 TOP_THREADS=12`, had the slice's final database about 1 h 28 min after its start and ended 4 h 24 min after it (run AA 3 h 35 min); run AE, from the slice's final stage on, took 3 h 05 min. `NUM_THREADS` sets the slice's threads and each sign-off's jobs, `TOP_THREADS` (default `NUM_THREADS`) the top's layout threads; each level repeats its placement and tree exactly at a fixed count, while the detailed router does not repeat exactly (run T's slice against run S's).
 - `make handoff` collects each level's views into `build/handoff/LEVEL/` with a manifest (`make signoff` runs it too).
 - `make model` runs the Murphi models.
